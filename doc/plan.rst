@@ -1,0 +1,310 @@
+Cobourg-QRU plan
+================
+
+Cobourg-QRU is the back-end solver of a SLAM accelerator. It keeps the square-root information matrix R of the active
+window, a dense upper-triangular block of 128 state columns with the right-hand side d as column 128. It folds batches
+of new factor rows into R by Givens rotations and solves R δ = d by back-substitution. It is built in ASAP7 at 850 MHz
+(1.176 ns) as two levels. ``qru_slice`` is hardened once and placed four times, and ``qru_top`` holds the four slices,
+the row buffers, the scheduler, back-substitution and the registers. Everything visible at the ports is given in the
+interface document. This document gives the arithmetic, the micro-architecture, the clocks and the floorplan.
+
+Arithmetic
+----------
+
+Entries are 20-bit two's complement Q4.15. Rotation coefficients are 20-bit two's complement Q1.18, so that 1.0 is
+``2^18``. All shifts below are arithmetic and round toward minus infinity, which is called truncation. Saturation clamps
+to the 20-bit range ``[-2^19, 2^19 - 1]`` and sets ERRORS.OVERFLOW.
+
+Factor unit
+~~~~~~~~~~~
+
+For stored row ``i`` with diagonal ``r`` and a new row whose leading entry is ``x`` (both Q4.15 integers), the factor
+unit gives ``C``, ``S`` (Q1.18) and the new diagonal ``P`` (Q4.15).
+
+1. When ``x = 0``: ``C = 2^18``, ``S = 0`` and ``P = r``. This rule takes precedence.
+2. Otherwise, when ``r = 0``: ``C = 0``, ``S = 2^18`` for ``x > 0`` and ``-2^18`` for ``x < 0``, and ``P = |x|``
+   saturated.
+3. Otherwise ``a = r^2 + x^2`` (unsigned, 40 bits). Let ``z`` be the number of leading zeros of ``a`` in 40 bits,
+   ``h = z - (z mod 2)`` and ``m = a << h``, so that ``2^38 <= m < 2^40``.
+
+   - Seed: ``k = m >> 34`` (16 to 63) and ``f = (m >> 24) mod 2^10``. ``T(k) = round(2^23 / sqrt(k))`` for ``k`` below
+     64, computed in double precision with ties away from zero, and ``T(64) = 2^20``. ``G(k) = T(k) - T(k + 1)``.
+     ``Y0 = T(k) - ((G(k) * f) >> 10)``.
+   - One Newton step: ``mh = m >> 16``, ``t = (Y0 * Y0) >> 18``, ``u = (mh * t) >> 22``, ``v = 3 * 2^24 - u`` and
+     ``Y = (Y0 * v) >> 25``. ``Y`` approximates ``2^40 / sqrt(m)`` to about 20 bits.
+   - Outputs: with ``q = 22 - h / 2``, ``C = (r * Y) >> q`` and ``S = (x * Y) >> q``, each clamped to
+     ``[-2^18, 2^18]`` without an error. ``P = (mh * Y) >> (24 + h / 2)``, saturated.
+
+A diagonal that LOAD writes may be negative. Rule 3 then gives a negative ``C`` and a positive ``P``, which is still a
+rotation. Every diagonal that a rotation writes is zero or positive.
+
+Update lane
+~~~~~~~~~~~
+
+For every column ``j`` right of the diagonal (``i + 1`` to 128), with stored entry ``r_j`` and new-row entry ``x_j``:
+
+- ``r'_j = sat((C * r_j + S * x_j) >> 18)``
+- ``x'_j = sat((C * x_j - S * r_j) >> 18)``
+
+The two products are added at full width (41 bits) and the sum is truncated once. The first late change replaces this
+truncation by rounding half to even on the same sum. Rules 1 and 2 make identity and exchange rotations exact, so that
+neither drifts. The new diagonal ``P`` is written into column ``i`` of the stored row and into the slice's diagonal
+register file, and the new row leaves with columns ``i + 1`` to 128.
+
+An UPDATE gives exactly the result of this sequential order: for each stored row ``i`` from 0 to 127, for each batch
+row in arrival order whose leading column is ``i``, rotate. A batch row whose leading column is above ``i`` is not
+touched by row ``i``. After row 127 the batch rows hold only their residual in column 128, which is dropped.
+
+Back-substitution
+~~~~~~~~~~~~~~~~~
+
+With ``n = min(NUM_COLS, 128)``, ``Δ_j = 0`` for ``j >= n``, and for ``i`` from ``n - 1`` down to 0:
+
+1. ``acc = Σ r_ij * Δ_j`` over ``j = i + 1`` to ``n - 1``, exact (48 bits). ``t = d_i * 2^15 - acc``.
+2. ``t15 = t >> 15``, clamped to ``[-2^23, 2^23 - 1]``. A clamp sets ERRORS.OVERFLOW.
+3. When ``r_ii = 0``: ``Δ_i = 0`` and ERRORS.ZERO_DIAGONAL is set.
+4. Otherwise ``ra = min(|r_ii|, 2^19 - 1)``, ``e`` is the shift that gives ``mr = ra << e`` with ``2^18 <= mr < 2^19``,
+   and the reciprocal is seeded and refined twice. ``Z = floor(2^37 / (k * 2^12 + 2^11))`` with ``k = mr >> 12``
+   (64 to 127), then twice ``w = 2^19 - ((mr * Z) >> 19)`` and ``Z = (Z * w) >> 18``.
+5. ``Δ_i = (t15 * Z) >> (22 - e)``, negated when ``r_ii < 0``, then saturated.
+
+The increments Δ are Q4.15. The sum in step 1 is exact, so the order of its terms is free.
+
+Micro-architecture
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 74
+
+   * - Unit
+     - Level
+     - Content
+   * - ``row_input``
+     - top
+     - West port with a two-entry skid buffer, row format check, slot allocation in arrival order
+   * - ``row_buffer`` (two)
+     - top
+     - 256x128 SRAM each, ten slots of 24 words, one access a cycle, ring accesses ahead of west writes
+   * - ``row_scheduler``
+     - top
+     - Commands, batches and passes, ring injection and write-back, slice clock enables
+   * - ``ring_hop`` (four)
+     - top
+     - One register stage on each link between slices and on the link back to the top
+   * - ``backsub``
+     - top
+     - Two multiply-accumulate lanes, seeded reciprocal, increments SRAM (128x64, three entries a word)
+   * - ``row_output``
+     - top
+     - East port, spilled rows and increments, realigns stored words to row beats
+   * - ``apb_regs``
+     - top
+     - APB slave in ``pclk``, four-phase request and acknowledge into ``clk``, register file in ``clk``, ``irq_done``
+   * - ``factor_unit``
+     - slice
+     - Seeded reciprocal square root, diagonal register file (32 x 20 bits)
+   * - ``update_lane``
+     - slice
+     - ``LANE_MULTIPLIERS`` (2 or 4) 20 x 20 multipliers in two stages, add, truncate, saturate
+   * - ``word_select``, ``word_merge``
+     - slice
+     - Six entries in a 128-bit word, entry position by column
+   * - ``ring_port`` (in and out)
+     - slice
+     - One entry a beat with credit flow, a 24-entry input queue
+   * - ``slice_ram`` (three)
+     - slice
+     - 256x128 SRAM with a one-word write-holding register and read bypass
+
+Slice storage
+~~~~~~~~~~~~~
+
+Slice ``k`` holds the global rows ``i = 4q + k`` for ``q`` from 0 to 31. Entry ``j`` of row ``i`` lies in word
+``w = j / 6`` at position ``j mod 6`` (bits ``20p + 19`` to ``20p``), so a row uses words 0 to 21 of its 24-word slot.
+Word ``w`` of local row ``q`` is held in SRAM ``w mod 3`` at address ``8q + w / 3``. Consecutive words so fall in
+different SRAMs. The diagonal register file holds ``r_ii`` of all 32 local rows and is written by CLEAR, LOAD and every
+rotation, so the factor unit never reads the SRAM for it.
+
+Ring
+~~~~
+
+Every link carries one beat a cycle with credit flow. A beat is 35 bits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Bits
+     - Field
+   * - 19:0
+     - Entry
+   * - 27:20
+     - Column, 0 to 128
+   * - 30:28
+     - Batch row, the row's slot tag within the command
+   * - 31
+     - First beat of a row
+   * - 32
+     - Last beat of a row
+   * - 34:33
+     - Kind: 0 ROTATE, 1 LOAD, 2 CLEAR, 3 FLUSH
+
+A row is a run of beats from first to last with consecutive columns ending at 128. Slice ``k`` treats a row by the
+column ``c`` of its first beat.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Kind
+     - Slice ``k``
+   * - ROTATE
+     - When ``c < 128`` and ``c mod 4 = k``, rotates the row against local row ``q = c / 4`` and sends on columns
+       ``c + 1`` to 128. Otherwise the row passes unchanged.
+   * - LOAD
+     - When ``c mod 4 = k``, writes columns ``c`` to 128 into local row ``q = c / 4``, with positions left of ``c`` in
+       the first word written as zero, and sets the diagonal register. The row is consumed. Otherwise it passes.
+   * - CLEAR
+     - One beat. Writes zero to every address of the three SRAMs and to the diagonal register file, then passes the
+       beat on.
+   * - FLUSH
+     - One beat. Passes on once every earlier beat has been sent on and every SRAM write it caused has been made.
+
+A FLUSH that reaches the top so proves that the slices have finished the command. The input queue of every slice holds
+24 beats and its sender starts with 24 credits. A credit returns when the queue releases a beat.
+
+Slice ports
+~~~~~~~~~~~
+
+Every slice port except ``clk``, ``clk_en`` and ``rst_n`` is registered inside the slice.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 6 8 60
+
+   * - Port
+     - Dir
+     - Width
+     - Function
+   * - ``clk``, ``rst_n``, ``clk_en``
+     - in
+     - 1
+     - Clock, synchronous reset from the top's stretched reset, root clock gate enable
+   * - ``slice_id``
+     - in
+     - 2
+     - ``k``, tied at the top
+   * - ``ring_in_valid``, ``ring_in_beat``
+     - in
+     - 1, 35
+     - Beats from the upstream link
+   * - ``ring_in_credit``
+     - out
+     - 1
+     - One credit back to the upstream sender
+   * - ``ring_out_valid``, ``ring_out_beat``
+     - out
+     - 1, 35
+     - Beats to the downstream link
+   * - ``ring_out_credit``
+     - in
+     - 1
+     - One credit from the downstream receiver
+   * - ``rd_req_valid``, ``rd_req_row``, ``rd_req_word``
+     - in
+     - 1, 5, 5
+     - Word read for SPILL and SOLVE, local row and word
+   * - ``rd_rsp_valid``, ``rd_rsp_data``
+     - out
+     - 1, 128
+     - Read word at a fixed latency, at most one request in two cycles
+   * - ``overflow``
+     - out
+     - 1
+     - One-cycle pulse when the lane or the factor unit saturates
+   * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - in, in, in, out
+     - 1, 1, 4, 4
+     - Scan
+
+Reads are issued only while no ring command runs in the slice.
+
+Pass schedule
+~~~~~~~~~~~~~
+
+A batch is the oldest BATCH_ROWS complete rows, up to eight. The scheduler runs it in 32 passes. In pass ``p`` slice
+``k`` rotates every active batch row, in batch order, against its local row ``p`` (global row ``4p + k``), and sends each
+rotated entry on as soon as it leaves the lane. Slice 3 sends its output back to the top, where it is packed into the
+batch row's own slot, start-aligned, for the next pass. The ring is therefore a pipeline closed through the row buffer,
+and back-pressure always ends at a slot that is already allocated, so it cannot deadlock.
+
+A row is injected in pass ``p`` only when ``floor(c / 4) <= p``, where ``c`` is its current start column, so a row that
+starts at column ``s`` skips the passes below ``floor(s / 4)``. In pass ``floor(s / 4)`` it passes slices ``k < s mod 4``
+unchanged. The scheduler reads a row for pass ``p + 1`` while slice 3 is still writing it back, word by word, as soon as
+each word is complete. After pass 31 each batch row holds only its residual, which is dropped. A FLUSH then ends the
+command.
+
+Factor loop
+~~~~~~~~~~~
+
+The factor loop runs from a row's leading entry in the slice's input register to the new diagonal in the diagonal
+register file. Its bound is 18 cycles, on which the row spacing rests.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Stage
+     - Cycles
+   * - Input and leading-zero count
+     - 1
+   * - Normalize
+     - 1
+   * - Squares
+     - 2
+   * - Sum
+     - 1
+   * - Seed table and interpolation
+     - 2
+   * - One Newton step (three dependent products)
+     - 6
+   * - Outputs
+     - 2
+   * - Denormalize and write
+     - 1
+   * - Total
+     - 16
+
+Entries that arrive while the factor loop runs wait in the 24-entry input queue. The next batch row at the same stored
+row waits for the new diagonal, so rows at one stored row are spaced by at least 18 cycles.
+
+Read and write of one slice SRAM
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The lane reads a word, rotates its six pairs in six cycles (twelve with two multipliers) and writes it back. When the
+next batch row starts reading a stored row while the previous one is writing its last words, a read and a write meet
+in one SRAM (for example slice 0, pass 7, stored row 28: batch row 0 writes word 20, SRAM 2 address 62, in the cycle
+in which batch row 1 reads word 5, SRAM 2 address 57). The write then waits one cycle in the SRAM's write-holding
+register, and a read of the held address is served from that register.
+
+Clocks, resets and modes
+------------------------
+
+``clk`` is 850 MHz and ``pclk`` 100 MHz, asynchronous to each other. The modes are ``func`` and ``shift``. In ``shift``
+both clock ports carry the 100 MHz shift clock, ``scan_en`` and ``test_mode`` are 1, and no chain mixes the two clocks.
+
+Every flop resets synchronously except those of the two reset synchronizers, which assert asynchronously and release
+through two flops. ``test_mode`` forces their asynchronous input inactive. The synchronized core reset is stretched to
+64 cycles on the ungated clock and holds every root clock gate of the ``clk`` domain open while active, because a
+synchronous reset needs clock edges. The slices' ``rst_n`` is that stretched reset. The 64 cycles also exceed the time
+in which the APB side sees the reset and withdraws an open request (three ``pclk`` cycles, 30 ns). After its reset the
+core side takes a request only once it has seen the request low.
+
+The crossings are the four-phase request and acknowledge, the APB address and data held stable by it and read only
+behind the synchronized request, the read data held behind the synchronized acknowledge, ``irq_done``'s synchronizer,
+the core-reset status into ``pclk`` and the two resets. Each is bounded by ``set_max_delay`` of one ``clk`` period.
+
+Every slice has one clock gate at its root, enabled by ``clk_en``. Every top unit has its own root gate. The scheduler
+raises a slice's enable one cycle before its first beat and keeps it high until every link credit has returned, then
+for 32 more cycles.

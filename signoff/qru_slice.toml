@@ -1,0 +1,24 @@
+include = "signoff/qru_slice.limits.toml"
+design = "designs/qru_slice.json"
+
+[files]
+synth = "build/qru_slice/results/1_2_yosys.v"
+odb = "build/qru_slice/results/6_final.odb"
+gds = "build/qru_slice/results/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/qru_slice.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/qru_slice.shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement"

@@ -142,7 +142,8 @@ A row that starts at column ``s`` runs to column 128 in exactly ``ceil((129 - s)
 are padding. On input they are ignored, and on output they are zero.
 
 An input row breaks the format when a beat other than the final one has the last flag, when the final beat lacks it,
-or when its beats disagree on the start column. Such a row is dropped whole and ERRORS.ROW_FORMAT is set. When the last
+or when its beats disagree on the start column. The start column of the first beat sets the beat count. Such a row is
+dropped whole and ERRORS.ROW_FORMAT is set. When the last
 flag is missing, every beat up to and including the next beat with the last flag is dropped too, and the beat after that
 starts a new row. A row is complete, and counts in STATUS.ROWS_BUFFERED, once its final beat has been accepted.
 
@@ -163,7 +164,7 @@ Commands
 
 A command starts when CTRL is written with exactly one command bit set and STATUS.BUSY is low. It ends by setting
 IRQ_STATUS.DONE and dropping STATUS.BUSY. A CTRL write while a command runs, or with no bit or several bits set, is
-ignored and sets ERRORS.COMMAND. STATUS.WINDOW_VALID is cleared by a core reset and set when a CLEAR ends. While it is
+ignored and sets ERRORS.COMMAND but not IRQ_STATUS.DONE. CTRL bits above bit 4 are ignored. STATUS.WINDOW_VALID is cleared by a core reset and set when a CLEAR ends. While it is
 clear, UPDATE, LOAD, SPILL and SOLVE end at once, change nothing, and set ERRORS.WINDOW.
 
 .. list-table::
@@ -200,7 +201,8 @@ an increment vector, which both start at column 0, are told apart by the command
 Registers
 ---------
 
-All registers are 32 bits wide at word addresses. Fields not listed read as zero and ignore writes. Addresses not listed
+All registers are 32 bits wide at word addresses. Fields not listed read as zero and ignore writes. Writes to
+read-only registers are ignored without an error. Addresses not listed
 answer with ``apb_pslverr`` and have no effect. Every register but ID and STATUS lives in the ``clk`` domain and is
 reset by the core reset.
 

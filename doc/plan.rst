@@ -279,6 +279,48 @@ register file. Its bound is 18 cycles, on which the row spacing rests.
 Entries that arrive while the factor loop runs wait in the 24-entry input queue. The next batch row at the same stored
 row waits for the new diagonal, so rows at one stored row are spaced by at least 18 cycles.
 
+Cycle budgets
+~~~~~~~~~~~~~
+
+Slice 0 carries the most work. Six dense rows against a full block give it ``6 * Σ (128 - 4p) = 12,672`` pairs over
+the 32 passes. Each row's leading entry takes a link cycle of its own, and a row of fewer than 18 pairs still occupies
+18 cycles because of the factor loop, which adds 360 cycles. Fill, drain, the row-buffer round trip and FLUSH add about
+80. The cycle model (``make model``) gives these figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 12 12 12 12
+
+   * - Run
+     - Lane
+     - Row floor
+     - Fill
+     - Total
+     - Budget
+   * - UPDATE, six dense rows, four multipliers
+     - 12,672
+     - 360
+     - 83
+     - 13,115
+     - 14,000
+   * - UPDATE, six dense rows, two multipliers
+     - 25,344
+     - 72
+     - 83
+     - 25,499
+     - 28,000
+   * - SOLVE, 128 columns
+     - 4,064
+     - 0
+     - 220
+     - 4,284
+     - 4,500
+
+Back-substitution forms 8,128 products on two lanes in 4,064 cycles. The short rows near the bottom, where a row's
+last term waits for the previous increment, and the reciprocal of the first rows add about 220. The model keeps 24
+entries in every slice input queue. With 16 entries the UPDATE takes 14,726 cycles and with 8 it takes 19,835, which
+is why the queue holds 24.
+
 Read and write of one slice SRAM
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

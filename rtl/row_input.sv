@@ -1,0 +1,270 @@
+module row_input (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         reset_active,
+  input  logic         reset_sync_n,
+  input  logic         scan_en,
+  input  logic         row_in_valid,
+  input  logic [127:0] row_in_data,
+  output logic         row_in_ready,
+  output logic [1:0]   west_valid,
+  output logic [7:0]   west_address,
+  output logic [127:0] west_data,
+  input  logic [1:0]   west_grant,
+  input  logic         clear_rows,
+  input  logic         take,
+  input  logic         free_valid,
+  input  logic [19:0]  free_mask,
+  output logic [4:0]   rows_buffered,
+  output logic [4:0]   queue_slot,
+  output logic [6:0]   queue_start,
+  output logic         format_error
+);
+
+  logic        gated_clk;
+  logic        unit_enable;
+  logic        refresh;
+
+  logic [1:0]   skid_count;
+  logic [127:0] skid_head;
+  logic [127:0] skid_tail;
+  logic         ready;
+  logic         push;
+  logic         pop;
+  logic [1:0]   skid_count_next;
+
+  logic        in_row;
+  logic        skipping;
+  logic        bad;
+  logic [6:0]  row_start;
+  logic [7:0]  row_column;
+  logic [4:0]  row_slot;
+  logic [7:0]  row_address;
+
+  logic [19:0] used;
+  logic        free_slot_valid;
+  logic [4:0]  free_slot;
+  logic [7:0]  free_base;
+  logic [4:0]  lowest_free;
+  logic        any_free;
+
+  logic [4:0]  queue_head;
+  logic [4:0]  queue_count;
+  logic [4:0]  queue_tail;
+  logic [11:0] queue_entry [20];
+
+  logic        head_valid;
+  logic [6:0]  head_start;
+  logic        head_last;
+  logic        first;
+  logic [7:0]  column_now;
+  logic        bad_now;
+  logic        early_last;
+  logic        at_final;
+  logic        store;
+  logic        store_ready;
+  logic        store_buffer;
+  logic        granted;
+  logic        row_error;
+  logic        row_complete;
+  logic        allocate;
+  logic        release_slot;
+  logic [19:0] allocate_mask;
+  logic [19:0] release_mask;
+  logic [4:0]  complete_slot;
+  logic [6:0]  complete_start;
+
+  assign unit_enable = reset_active | row_in_valid | (skid_count != 2'd0) | clear_rows | take | free_valid | refresh;
+
+  clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (unit_enable),
+    .test_enable (scan_en),
+    .gated_clk   (gated_clk)
+  );
+
+  // one more clocked cycle after activity lets ready and the free slot settle
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n) begin
+      refresh <= 1'b1;
+    end else begin
+      refresh <= row_in_valid | (skid_count != 2'd0) | clear_rows | take | free_valid;
+    end
+  end
+
+  // skid buffer
+  assign row_in_ready = ready & reset_sync_n;
+  assign push = row_in_valid & row_in_ready;
+  assign skid_count_next = skid_count + {1'b0, push} - {1'b0, pop};
+
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n || clear_rows) begin
+      skid_count <= 2'd0;
+      ready <= 1'b0;
+    end else begin
+      skid_count <= skid_count_next;
+      ready <= (skid_count_next != 2'd2);
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (pop) begin
+      if (skid_count == 2'd2) begin
+        skid_head <= skid_tail;
+      end else begin
+        skid_head <= row_in_data;
+      end
+    end else if (push && skid_count == 2'd0) begin
+      skid_head <= row_in_data;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (push && skid_count == 2'd1 && !pop) begin
+      skid_tail <= row_in_data;
+    end
+  end
+
+  // format check
+  assign head_valid = (skid_count != 2'd0) & ~clear_rows;
+  assign head_start = skid_head[126:120];
+  assign head_last = skid_head[127];
+  // the final beat is the one that holds column 128
+  assign first = ~in_row;
+  assign column_now = first ? {1'b0, head_start} : row_column;
+  assign bad_now = ~first & (bad | (head_start != row_start));
+  assign at_final = (column_now >= 8'd123);
+  assign early_last = head_last & ~at_final;
+  assign row_error = head_valid & ~skipping & (early_last | (at_final & (~head_last | bad_now)));
+  assign store = ~skipping & ~row_error;
+  assign store_ready = first ? free_slot_valid : 1'b1;
+  assign store_buffer = first ? free_slot[0] : row_slot[0];
+
+  assign west_valid[0] = head_valid & store & store_ready & ~store_buffer;
+  assign west_valid[1] = head_valid & store & store_ready & store_buffer;
+  assign west_address = first ? free_base : row_address;
+  assign west_data = skid_head;
+  assign granted = |(west_grant & west_valid);
+
+  assign pop = head_valid & (store ? granted : 1'b1);
+
+  assign row_complete = granted & at_final;
+  assign allocate = granted & first;
+  assign release_slot = row_error & in_row;
+  assign complete_slot = first ? free_slot : row_slot;
+  assign complete_start = first ? head_start : row_start;
+
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n || clear_rows) begin
+      in_row <= 1'b0;
+      skipping <= 1'b0;
+    end else if (pop) begin
+      if (skipping) begin
+        skipping <= ~head_last;
+      end else if (row_error) begin
+        in_row <= 1'b0;
+        skipping <= at_final & ~head_last;
+      end else if (granted) begin
+        in_row <= ~at_final;
+      end
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (granted) begin
+      row_column <= column_now + 8'd6;
+      if (first) begin
+        row_start <= head_start;
+        row_slot <= free_slot;
+        row_address <= free_base + 8'd1;
+      end else begin
+        row_address <= row_address + 8'd1;
+      end
+    end
+  end
+
+  // a row with a changed start column still runs to its beat count before it is dropped
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n || clear_rows) begin
+      bad <= 1'b0;
+    end else if (granted) begin
+      bad <= bad_now;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n) begin
+      format_error <= 1'b0;
+    end else begin
+      format_error <= row_error & pop;
+    end
+  end
+
+  // slot allocation
+  always_comb begin
+    lowest_free = 5'd0;
+    any_free = 1'b0;
+    for (int slot = 19; slot >= 0; slot--) begin
+      if (!used[slot]) begin
+        lowest_free = slot[4:0];
+        any_free = 1'b1;
+      end
+    end
+  end
+
+  always_comb begin
+    allocate_mask = '0;
+    release_mask = '0;
+    for (int slot = 0; slot < 20; slot++) begin
+      allocate_mask[slot] = allocate & (free_slot == slot[4:0]);
+      release_mask[slot] = (release_slot & (row_slot == slot[4:0])) | (free_valid & free_mask[slot]);
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n || clear_rows) begin
+      used <= '0;
+    end else begin
+      used <= (used | allocate_mask) & ~release_mask;
+    end
+  end
+
+  // the slot taken this cycle is hidden until the search has seen it
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n || clear_rows) begin
+      free_slot_valid <= 1'b0;
+    end else begin
+      free_slot_valid <= any_free & ~allocate;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    free_slot <= lowest_free;
+    free_base <= {lowest_free[4:1], 4'b0} + {1'b0, lowest_free[4:1], 3'b0};
+  end
+
+  // complete rows in arrival order
+  assign queue_tail = (queue_head + queue_count >= 5'd20) ? queue_head + queue_count - 5'd20 : queue_head + queue_count;
+  assign rows_buffered = queue_count;
+  assign queue_slot = queue_entry[queue_head][11:7];
+  assign queue_start = queue_entry[queue_head][6:0];
+
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n || clear_rows) begin
+      queue_head <= 5'd0;
+      queue_count <= 5'd0;
+    end else begin
+      if (take) begin
+        queue_head <= (queue_head == 5'd19) ? 5'd0 : queue_head + 5'd1;
+      end
+      queue_count <= queue_count + {4'd0, row_complete} - {4'd0, take};
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (row_complete) begin
+      queue_entry[queue_tail] <= {complete_slot, complete_start};
+    end
+  end
+
+endmodule

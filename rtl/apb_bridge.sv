@@ -16,7 +16,7 @@ module apb_bridge (
   output logic [31:0] request_data,
   input  logic        acknowledge,
   input  logic [31:0] response_data,
-  input  logic        core_in_reset,
+  input  logic        core_running,
   input  logic        irq_level
 );
 
@@ -35,6 +35,7 @@ module apb_bridge (
   logic        pready;
   logic        acknowledge_sync;
   logic        core_reset_sync;
+  logic        core_running_sync;
   logic        irq_sync;
   logic        access;
   logic [3:0]  index;
@@ -47,12 +48,15 @@ module apb_bridge (
     .q     (acknowledge_sync)
   );
 
-  sync_bit u_core_reset_sync (
+  // not reset by the apb reset, so that the first access after it sees the core as it is
+  sync_bit u_core_running_sync (
     .clk   (pclk),
-    .rst_n (preset_sync_n),
-    .d     (core_in_reset),
-    .q     (core_reset_sync)
+    .rst_n (1'b1),
+    .d     (core_running),
+    .q     (core_running_sync)
   );
+
+  assign core_reset_sync = ~core_running_sync;
 
   sync_bit u_irq_sync (
     .clk   (pclk),

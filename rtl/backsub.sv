@@ -86,7 +86,9 @@ module backsub (
   logic [3:0]  tag_read;
   logic        response_header;
 
-  logic [119:0] row_fifo [8];
+  localparam int ROW_DEPTH = 6;
+
+  logic [119:0] row_fifo [ROW_DEPTH];
   logic [2:0]  row_write;
   logic [2:0]  row_read;
   logic [3:0]  row_count;
@@ -94,8 +96,9 @@ module backsub (
 
   logic        header_phase;
   logic [2:0]  header_position;
-  logic [19:0] diagonal_hold;
+  logic        diagonal_in;
   logic        reciprocal_in;
+  logic        reciprocal_ready;
   logic        reciprocal_valid;
   logic [19:0] reciprocal_inverse;
   logic [4:0]  reciprocal_shift;
@@ -103,6 +106,8 @@ module backsub (
   logic        reciprocal_zero;
 
   logic [26:0] header_fifo [4];
+  logic [2:0]  diagonal_write;
+  logic [2:0]  reciprocal_read;
   logic [1:0]  header_write;
   logic [1:0]  header_read;
   logic [2:0]  header_count;
@@ -122,7 +127,9 @@ module backsub (
   logic        delta_row_end;
   logic [5:0]  delta_next_pair;
   logic [4:0]  delta_next_group;
-  logic [119:0] delta_fifo [4];
+  localparam int DELTA_DEPTH = 4;
+
+  logic [119:0] delta_fifo [DELTA_DEPTH];
   logic [1:0]  delta_write;
   logic [1:0]  delta_read;
   logic [2:0]  delta_count;
@@ -173,11 +180,16 @@ module backsub (
   logic signed [39:0] m2_product_even;
   logic signed [39:0] m2_product_odd;
   logic signed [47:0] accumulator;
+  logic [47:0]        accumulator_base;
+  logic [47:0]        accumulator_sum;
+  logic [47:0]        accumulator_carry;
   logic               a_final;
 
   // increment pipeline
-  logic signed [48:0] difference;
-  logic signed [33:0] difference_scaled;
+  logic signed [47:0] difference;
+  logic               u_valid;
+  logic [32:0]        u_difference;
+  logic               u_fits;
   logic               t_valid;
   logic signed [23:0] t_value;
   logic               t_overflow;
@@ -201,7 +213,11 @@ module backsub (
   logic               f1_overflow;
   logic               f1_negative;
   logic               f1_zero;
-  logic signed [44:0] f2_signed;
+  logic               f2_fits;
+  logic               f2_at_low;
+  logic               f2_at_high;
+  logic               f2_high;
+  logic               f2_low;
   logic               f2_saturate;
   logic [19:0]        f2_result;
   logic               f2_valid;
@@ -211,6 +227,7 @@ module backsub (
   logic [1:0]  write_position;
   logic        write_request;
   logic [6:0]  write_address;
+  logic [1:0]  write_slot;
   logic [59:0] write_data;
 
   // increments sram
@@ -225,8 +242,6 @@ module backsub (
   output_t     output_state;
   logic [4:0]  output_beat;
   logic        output_half;
-  logic [59:0] output_low;
-  logic [59:0] output_high;
   logic [119:0] output_entries;
   logic [5:0]  clear_word;
 
@@ -314,7 +329,7 @@ module backsub (
   assign header_word = header_step ? 5'd21 : 5'(third({1'b0, header_row[6:1]}));
   assign header_can = header_active & slices_awake & (header_step | (header_reserved < 3'd4))
                     & ~(last_valid & (last_slice == header_row[1:0]));
-  assign main_can = main_active & slices_awake & (main_reserved < 4'd8)
+  assign main_can = main_active & slices_awake & (main_reserved < 4'(ROW_DEPTH))
                   & ~(last_valid & (last_slice == main_row[1:0]));
   assign header_issue = header_can;
   assign main_issue = main_can & ~header_can;
@@ -427,10 +442,10 @@ module backsub (
       main_reserved <= 4'd0;
     end else begin
       if (read_response_valid && !response_header) begin
-        row_write <= row_write + 3'd1;
+        row_write <= (row_write == 3'(ROW_DEPTH - 1)) ? 3'd0 : row_write + 3'd1;
       end
       if (row_pop) begin
-        row_read <= row_read + 3'd1;
+        row_read <= (row_read == 3'(ROW_DEPTH - 1)) ? 3'd0 : row_read + 3'd1;
       end
       row_count <= row_count + {3'd0, read_response_valid & ~response_header} - {3'd0, row_pop};
       main_reserved <= main_reserved + {3'd0, main_issue} - {3'd0, row_pop};
@@ -450,30 +465,37 @@ module backsub (
       header_position <= 3'(last_row - 7'(third({1'b0, last_row[6:1]})) * 7'd6);
     end else if (read_response_valid && response_header) begin
       header_phase <= ~header_phase;
-      if (!header_phase) begin
-        diagonal_hold <= read_response_data[header_position * 20 +: 20];
-      end else begin
+      if (header_phase) begin
         header_position <= (header_position == 3'd0) ? 3'd5 : header_position - 3'd1;
       end
     end
   end
 
-  assign reciprocal_in = read_response_valid & response_header & header_phase;
+  // diagonals wait in their header entry until the reciprocal takes them
+  assign diagonal_in = read_response_valid & response_header & ~header_phase;
+  assign reciprocal_in = (diagonal_write != reciprocal_read);
 
   reciprocal u_reciprocal (
-    .clk       (gated_clk),
-    .rst_n     (rst_n),
-    .in_valid  (reciprocal_in),
-    .diagonal  (diagonal_hold),
-    .out_valid (reciprocal_valid),
-    .inverse   (reciprocal_inverse),
-    .shift     (reciprocal_shift),
-    .negative  (reciprocal_negative),
-    .zero      (reciprocal_zero)
+    .clk           (gated_clk),
+    .rst_n         (rst_n),
+    .in_valid      (reciprocal_in),
+    .in_ready      (reciprocal_ready),
+    .diagonal      (header_fifo[reciprocal_read[1:0]][19:0]),
+    .out_valid     (reciprocal_valid),
+    .inverse       (reciprocal_inverse),
+    .shift         (reciprocal_shift),
+    .negative      (reciprocal_negative),
+    .zero          (reciprocal_zero),
+    .scale_valid   (t_valid),
+    .scale_value   (t_value),
+    .scale_inverse (t_inverse),
+    .product       (d2_product)
   );
 
   always_ff @(posedge gated_clk) begin
     if (phase == PREPARE) begin
+      diagonal_write <= 3'd0;
+      reciprocal_read <= 3'd0;
       header_write <= 2'd0;
       header_read <= 2'd0;
       header_count <= 3'd0;
@@ -481,10 +503,16 @@ module backsub (
       rhs_write <= 2'd0;
       rhs_read <= 2'd0;
     end else begin
+      if (diagonal_in) begin
+        diagonal_write <= diagonal_write + 3'd1;
+      end
+      if (reciprocal_in && reciprocal_ready) begin
+        reciprocal_read <= reciprocal_read + 3'd1;
+      end
       if (reciprocal_valid) begin
         header_write <= header_write + 2'd1;
       end
-      if (reciprocal_in) begin
+      if (read_response_valid && response_header && header_phase) begin
         rhs_write <= rhs_write + 2'd1;
       end
       if (header_pop) begin
@@ -497,16 +525,19 @@ module backsub (
   end
 
   always_ff @(posedge gated_clk) begin
+    if (diagonal_in) begin
+      header_fifo[diagonal_write[1:0]][19:0] <= read_response_data[header_position * 20 +: 20];
+    end
     if (reciprocal_valid) begin
       header_fifo[header_write] <= {reciprocal_zero, reciprocal_negative, reciprocal_shift, reciprocal_inverse};
     end
-    if (reciprocal_in) begin
+    if (read_response_valid && response_header && header_phase) begin
       rhs_fifo[rhs_write] <= read_response_data[59:40];
     end
   end
 
   // increments for the lanes, two sram words a group
-  assign delta_issue = delta_active & ~write_request & (delta_half | (delta_reserved < 3'd4));
+  assign delta_issue = delta_active & ~write_request & (delta_half | (delta_reserved < 3'(DELTA_DEPTH)));
 
   always_ff @(posedge gated_clk) begin
     if (phase == SETUP) begin
@@ -547,10 +578,10 @@ module backsub (
         delta_fill_half <= ~delta_fill_half;
       end
       if (ram_read_valid && delta_fill_half) begin
-        delta_write <= delta_write + 2'd1;
+        delta_write <= (delta_write == 2'(DELTA_DEPTH - 1)) ? 2'd0 : delta_write + 2'd1;
       end
       if (row_pop) begin
-        delta_read <= delta_read + 2'd1;
+        delta_read <= (delta_read == 2'(DELTA_DEPTH - 1)) ? 2'd0 : delta_read + 2'd1;
       end
       delta_count <= delta_count + {2'd0, ram_read_valid & delta_fill_half} - {2'd0, row_pop};
       delta_reserved <= delta_reserved + {2'd0, delta_issue & ~delta_half} - {2'd0, row_pop};
@@ -558,11 +589,11 @@ module backsub (
   end
 
   always_ff @(posedge gated_clk) begin
-    if (ram_read_valid && phase != OUTPUT) begin
-      if (delta_fill_half) begin
-        delta_fifo[delta_write][119:60] <= ram_read_data;
+    if (ram_read_valid) begin
+      if (phase == OUTPUT ? output_half : delta_fill_half) begin
+        delta_fifo[phase == OUTPUT ? 2'd0 : delta_write][119:60] <= ram_read_data;
       end else begin
-        delta_fifo[delta_write][59:0] <= ram_read_data;
+        delta_fifo[phase == OUTPUT ? 2'd0 : delta_write][59:0] <= ram_read_data;
       end
     end
   end
@@ -701,25 +732,34 @@ module backsub (
     .product       (m2_product_odd)
   );
 
+  // both products join the sum in one carry-save row ahead of a single carry chain
+  assign accumulator_base = m2_first ? 48'd0 : accumulator;
+  assign accumulator_sum = accumulator_base ^ 48'(m2_product_even) ^ 48'(m2_product_odd);
+  assign accumulator_carry = {(accumulator_base[46:0] & 47'(m2_product_even)) | (accumulator_base[46:0] & 47'(m2_product_odd))
+                              | (47'(m2_product_even) & 47'(m2_product_odd)), 1'b0};
+
   always_ff @(posedge gated_clk) begin
     if (m2_valid) begin
-      accumulator <= (m2_first ? 48'sd0 : accumulator) + 48'(m2_product_even) + 48'(m2_product_odd);
+      accumulator <= accumulator_sum + accumulator_carry;
     end
   end
 
-  // right-hand side less the sum, clamped
-  assign difference = (49'($signed(rhs_fifo[rhs_read])) <<< 15) - 49'(accumulator);
-  assign difference_scaled = 34'(difference >>> 15);
+  // right-hand side less the sum, then clamped a cycle later
+  // the sum stays below 2^45 and 48 bits hold the difference exactly
+  assign difference = (48'($signed(rhs_fifo[rhs_read])) <<< 15) - accumulator;
+  assign u_fits = (u_difference[32:23] == 10'd0) | (u_difference[32:23] == 10'h3ff);
 
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
+      u_valid <= 1'b0;
       t_valid <= 1'b0;
       d1_valid <= 1'b0;
       d2_valid <= 1'b0;
       f1_valid <= 1'b0;
       f2_valid <= 1'b0;
     end else begin
-      t_valid <= a_final;
+      u_valid <= a_final;
+      t_valid <= u_valid;
       d1_valid <= t_valid;
       d2_valid <= d1_valid;
       f1_valid <= d2_valid;
@@ -729,34 +769,19 @@ module backsub (
 
   always_ff @(posedge gated_clk) begin
     if (a_final) begin
-      if (difference_scaled > 34'sd8388607) begin
-        t_value <= 24'sd8388607;
-        t_overflow <= 1'b1;
-      end else if (difference_scaled < -34'sd8388608) begin
-        t_value <= -24'sd8388608;
-        t_overflow <= 1'b1;
+      u_difference <= difference[47:15];
+    end
+    if (u_valid) begin
+      if (u_fits) begin
+        t_value <= u_difference[23:0];
       end else begin
-        t_value <= 24'(difference_scaled);
-        t_overflow <= 1'b0;
+        t_value <= u_difference[32] ? -24'sd8388608 : 24'sd8388607;
       end
+      t_overflow <= ~u_fits;
       {t_zero, t_negative, t_shift, t_inverse} <= header_fifo[header_read];
     end
   end
 
-  // times the reciprocal
-  pipelined_multiplier #(
-    .A_WIDTH  (24),
-    .B_WIDTH  (20),
-    .A_SIGNED (1'b1),
-    .B_SIGNED (1'b0)
-  ) u_scale (
-    .clk           (gated_clk),
-    .first_enable  (t_valid),
-    .second_enable (d1_valid),
-    .a             (t_value),
-    .b             (t_inverse),
-    .product       (d2_product)
-  );
 
   always_ff @(posedge gated_clk) begin
     if (t_valid) begin
@@ -786,18 +811,25 @@ module backsub (
   end
 
   // sign, saturation, zero diagonal
-  assign f2_signed = f1_negative ? -45'(f1_value) : 45'(f1_value);
-  assign f2_saturate = (f2_signed > 45'sd524287) | (f2_signed < -45'sd524288);
+  // the range checks read the value before negation and run beside it
+  assign f2_fits = (f1_value[43:19] == 25'd0) | (f1_value[43:19] == 25'h1ffffff);
+  assign f2_at_low = (f1_value[43:19] == 25'h1ffffff) & (f1_value[18:0] == 19'd0);
+  assign f2_at_high = (f1_value[43:19] == 25'd1) & (f1_value[18:0] == 19'd0);
+  assign f2_high = f1_negative ? (f1_value[43] & (~f2_fits | f2_at_low)) : (~f1_value[43] & ~f2_fits);
+  assign f2_low = f1_negative ? (~f1_value[43] & ~f2_fits & ~f2_at_high) : (f1_value[43] & ~f2_fits);
+  assign f2_saturate = f2_high | f2_low;
 
   always_comb begin
     if (f1_zero) begin
       f2_result = 20'd0;
-    end else if (f2_signed > 45'sd524287) begin
+    end else if (f2_high) begin
       f2_result = 20'h7ffff;
-    end else if (f2_signed < -45'sd524288) begin
+    end else if (f2_low) begin
       f2_result = 20'h80000;
+    end else if (f1_negative) begin
+      f2_result = ~f1_value[19:0] + 20'd1;
     end else begin
-      f2_result = f2_signed[19:0];
+      f2_result = f1_value[19:0];
     end
   end
 
@@ -852,12 +884,17 @@ module backsub (
   always_ff @(posedge gated_clk) begin
     if (f2_valid) begin
       write_address <= {1'b0, write_word};
-      case (write_position)
-        2'd0: write_data <= {recent[2], recent[1], recent[0]};
-        2'd1: write_data <= {recent[1], recent[0], 20'd0};
-        default: write_data <= {recent[0], 40'd0};
-      endcase
+      write_slot <= write_position;
     end
+  end
+
+  // increments are at least eight cycles apart and recent still holds the word when it is written
+  always_comb begin
+    case (write_slot)
+      2'd0: write_data = {recent[2], recent[1], recent[0]};
+      2'd1: write_data = {recent[1], recent[0], 20'd0};
+      default: write_data = {recent[0], 40'd0};
+    endcase
   end
 
   // increments sram port
@@ -936,20 +973,11 @@ module backsub (
     end
   end
 
-  always_ff @(posedge gated_clk) begin
-    if (phase == OUTPUT && ram_read_valid) begin
-      if (output_half) begin
-        output_high <= ram_read_data;
-      end else begin
-        output_low <= ram_read_data;
-      end
-    end
-  end
-
+  // the output words reuse the first increments entry, idle by now
   always_comb begin
     for (int entry = 0; entry < 6; entry++) begin
       if (8'(output_beat) * 8'd6 + 8'(entry) < columns) begin
-        output_entries[entry * 20 +: 20] = (entry < 3) ? output_low[entry * 20 +: 20] : output_high[(entry - 3) * 20 +: 20];
+        output_entries[entry * 20 +: 20] = delta_fifo[0][entry * 20 +: 20];
       end else begin
         output_entries[entry * 20 +: 20] = 20'd0;
       end

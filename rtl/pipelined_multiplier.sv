@@ -13,7 +13,24 @@ module pipelined_multiplier #(
 );
 
   localparam int WIDTH = A_WIDTH + B_WIDTH;
-  localparam int ROWS = B_WIDTH + 1;
+  localparam int A_EXTENDED = A_SIGNED ? A_WIDTH : A_WIDTH + 1;
+  localparam int B_EXTENDED = B_SIGNED ? B_WIDTH : B_WIDTH + 1;
+  localparam int DIGITS = (B_EXTENDED + 1) / 2;
+  localparam int ROW_WIDTH = A_EXTENDED + 1;
+  // the negate bits sit below the sign-extension constant and share its row
+  localparam bit SHARED_ROW = (2 * (DIGITS - 1) < ROW_WIDTH - 1);
+  localparam int ROWS = DIGITS + (SHARED_ROW ? 1 : 2);
+
+  function automatic logic [WIDTH-1:0] sign_constant();
+    logic [WIDTH-1:0] total;
+    total = '0;
+    for (int digit = 0; digit < DIGITS; digit++) begin
+      if (ROW_WIDTH - 1 + 2 * digit < WIDTH) begin
+        total = total + (WIDTH'(1) << (ROW_WIDTH - 1 + 2 * digit));
+      end
+    end
+    return -total;
+  endfunction
 
   function automatic int rows_at(input int level);
     int count;
@@ -35,27 +52,49 @@ module pipelined_multiplier #(
 
   localparam int DEPTH = tree_depth();
 
-  logic [WIDTH-1:0] extended;
-  logic [WIDTH-1:0] sum;
-  logic [WIDTH-1:0] carry;
+  logic [ROW_WIDTH-1:0]  multiplicand;
+  logic [2*DIGITS:0]     multiplier;
+  logic [DIGITS-1:0]     negate;
+  logic [WIDTH-1:0]      negate_row;
+  logic [WIDTH-1:0]      sum;
+  logic [WIDTH-1:0]      carry;
 
-  assign extended = A_SIGNED ? WIDTH'($signed(a)) : WIDTH'(a);
+  assign multiplicand = A_SIGNED ? ROW_WIDTH'($signed(a)) : ROW_WIDTH'(a);
+  assign multiplier = B_SIGNED ? {(2*DIGITS)'($signed(b)), 1'b0} : {(2*DIGITS)'(b), 1'b0};
 
-  // partial products, then carry-save rows three into two
+  always_comb begin
+    negate_row = '0;
+    for (int digit = 0; digit < DIGITS; digit++) begin
+      negate_row[2 * digit] = negate[digit];
+    end
+  end
+
+  // radix-4 booth rows with the sign extension folded into one constant, then carry-save rows three into two
   for (genvar level = 0; level <= DEPTH; level++) begin : g_level
     localparam int COUNT = rows_at(level);
     logic [WIDTH-1:0] rows [COUNT];
 
     if (level == 0) begin : g_partial
-      for (genvar bit_index = 0; bit_index < B_WIDTH; bit_index++) begin : g_row
-        if (B_SIGNED && bit_index == B_WIDTH - 1) begin : g_negative
-          assign rows[bit_index] = b[bit_index] ? ~(extended << bit_index) : '0;
-        end else begin : g_positive
-          assign rows[bit_index] = b[bit_index] ? (extended << bit_index) : '0;
-        end
+      for (genvar digit = 0; digit < DIGITS; digit++) begin : g_digit
+        logic [2:0]           triple;
+        logic                 one;
+        logic                 two;
+        logic [ROW_WIDTH-1:0] magnitude;
+        logic [ROW_WIDTH-1:0] term;
+        assign triple = multiplier[2 * digit +: 3];
+        assign one = triple[1] ^ triple[0];
+        assign two = (triple == 3'b100) | (triple == 3'b011);
+        assign negate[digit] = triple[2];
+        assign magnitude = one ? multiplicand : (two ? {multiplicand[ROW_WIDTH-2:0], 1'b0} : '0);
+        assign term = negate[digit] ? ~magnitude : magnitude;
+        assign rows[digit] = WIDTH'({~term[ROW_WIDTH-1], term[ROW_WIDTH-2:0]}) << (2 * digit);
       end
-      // completes the negated top row of a signed multiplier
-      assign rows[B_WIDTH] = WIDTH'(B_SIGNED & b[B_WIDTH-1]);
+      if (SHARED_ROW) begin : g_shared
+        assign rows[DIGITS] = sign_constant() | negate_row;
+      end else begin : g_separate
+        assign rows[DIGITS] = sign_constant();
+        assign rows[DIGITS + 1] = negate_row;
+      end
     end else begin : g_reduce
       localparam int ABOVE = rows_at(level - 1);
       localparam int GROUPS = ABOVE / 3;

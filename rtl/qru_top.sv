@@ -151,7 +151,7 @@ module qru_top (
     .request_data  (request_data),
     .acknowledge   (acknowledge),
     .response_data (response_data),
-    .core_in_reset (reset_active),
+    .core_running  (core_rst_n),
     .irq_level     (irq_level)
   );
 

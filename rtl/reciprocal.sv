@@ -2,77 +2,111 @@ module reciprocal (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        in_valid,
+  output logic        in_ready,
   input  logic [19:0] diagonal,
   output logic        out_valid,
   output logic [19:0] inverse,
   output logic [4:0]  shift,
   output logic        negative,
-  output logic        zero
+  output logic        zero,
+  input  logic        scale_valid,
+  input  logic [23:0] scale_value,
+  input  logic [19:0] scale_inverse,
+  output logic [43:0] product
 );
-
-  localparam int STAGES = 13;
-
-  logic [STAGES-1:0] valid;
-  logic [STAGES-1:0] negative_stage;
-  logic [STAGES-1:0] zero_stage;
-  logic [4:0]        shift_stage [STAGES];
-  logic [18:0]       normal [STAGES];
 
   logic [20:0] magnitude;
   logic [18:0] clamped;
-  logic [18:0] clamped_q;
+
+  // front end, two stages ahead of the newton steps
+  logic        clamp_valid;
+  logic [18:0] clamp_value;
+  logic        clamp_negative;
+  logic        clamp_zero;
+  logic        clamp_advance;
   logic [4:0]  leading;
+  logic        normal_valid;
+  logic [18:0] normal_value;
+  logic [4:0]  normal_shift;
+  logic        normal_negative;
+  logic        normal_zero;
+  logic        normal_advance;
+  logic [5:0]  seed_index;
   logic [18:0] seed;
-  logic [19:0] estimate [3];
-  logic [19:0] estimate_hold [2][3];
-  logic [38:0] check [2];
-  logic [19:0] correction [2];
-  logic [39:0] scale [2];
 
-  // valid and side fields
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      valid <= '0;
-    end else begin
-      valid <= {valid[STAGES-2:0], in_valid};
-    end
-  end
+  // newton steps on one shared multiplier
+  logic        busy;
+  logic [3:0]  step;
+  logic        issue;
+  logic        issued;
+  logic        check;
+  logic [18:0] value;
+  logic [4:0]  value_shift;
+  logic        value_negative;
+  logic        value_zero;
+  logic [19:0] estimate;
+  logic        hold;
+  logic [23:0] multiplicand;
+  logic [19:0] multiplier;
+  logic [19:0] correction;
 
-  always_ff @(posedge clk) begin
-    negative_stage <= {negative_stage[STAGES-2:0], diagonal[19]};
-    zero_stage <= {zero_stage[STAGES-2:0], (diagonal == 20'd0)};
-    for (int stage = 2; stage < STAGES; stage++) begin
-      shift_stage[stage] <= shift_stage[stage - 1];
-      normal[stage] <= normal[stage - 1];
-    end
-  end
-
-  // magnitude, clamped to the entry range
   assign magnitude = diagonal[19] ? -{diagonal[19], diagonal} : {diagonal[19], diagonal};
   assign clamped = (magnitude > 21'd524287) ? 19'h7ffff : magnitude[18:0];
 
+  assign in_ready = ~clamp_valid | clamp_advance;
+  assign clamp_advance = clamp_valid & (~normal_valid | normal_advance);
+  assign normal_advance = normal_valid & (~busy | (step == 4'd8));
+
   always_ff @(posedge clk) begin
-    clamped_q <= clamped;
+    if (!rst_n) begin
+      clamp_valid <= 1'b0;
+      normal_valid <= 1'b0;
+    end else begin
+      if (in_valid && in_ready) begin
+        clamp_valid <= 1'b1;
+      end else if (clamp_advance) begin
+        clamp_valid <= 1'b0;
+      end
+      if (clamp_advance) begin
+        normal_valid <= 1'b1;
+      end else if (normal_advance) begin
+        normal_valid <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (in_valid && in_ready) begin
+      clamp_value <= clamped;
+      clamp_negative <= diagonal[19];
+      clamp_zero <= (diagonal == 20'd0);
+    end
   end
 
   // normalize
   always_comb begin
     leading = 5'd18;
     for (int bit_index = 0; bit_index < 19; bit_index++) begin
-      if (clamped_q[bit_index]) begin
+      if (clamp_value[bit_index]) begin
         leading = 5'(18 - bit_index);
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    shift_stage[1] <= leading;
-    normal[1] <= clamped_q << leading;
+    if (clamp_advance) begin
+      normal_value <= clamp_value << leading;
+      normal_shift <= leading;
+      normal_negative <= clamp_negative;
+      normal_zero <= clamp_zero;
+    end
   end
 
   // seed
+  assign seed_index = normal_value[17:12];
+
   always_comb begin
-    case (normal[1][17:12])
+    case (seed_index)
       6'd0: seed = 19'd520223;
       6'd1: seed = 19'd512281;
       6'd2: seed = 19'd504577;
@@ -141,56 +175,72 @@ module reciprocal (
     endcase
   end
 
-  always_ff @(posedge clk) begin
-    estimate[0] <= {1'b0, seed};
-  end
+  // steps 0, 2, 4 and 6 issue mr * Z, Z * w, mr * Z and Z * w, each product back two cycles later
+  // a scaling for the increments takes the multiplier first and holds the step one cycle
+  assign hold = busy & ~step[0] & (step != 4'd8) & scale_valid;
+  assign issue = busy & ~step[0] & (step != 4'd8) & ~scale_valid;
+  assign check = ~step[1];
+  assign correction = 20'h80000 - product[38:19];
 
-  // two newton steps of five stages, each product in two
-  for (genvar step = 0; step < 2; step++) begin : g_newton
-    localparam int BASE = 2 + 5 * step;
-
-    pipelined_multiplier #(
-      .A_WIDTH  (19),
-      .B_WIDTH  (20),
-      .A_SIGNED (1'b0),
-      .B_SIGNED (1'b0)
-    ) u_check (
-      .clk           (clk),
-      .first_enable  (valid[BASE]),
-      .second_enable (valid[BASE + 1]),
-      .a             (normal[BASE]),
-      .b             (estimate[step]),
-      .product       (check[step])
-    );
-
-    always_ff @(posedge clk) begin
-      estimate_hold[step][0] <= estimate[step];
-      estimate_hold[step][1] <= estimate_hold[step][0];
-      estimate_hold[step][2] <= estimate_hold[step][1];
-      correction[step] <= 20'h80000 - check[step][38:19];
+  always_comb begin
+    if (scale_valid) begin
+      multiplicand = scale_value;
+      multiplier = scale_inverse;
+    end else begin
+      multiplicand = check ? {5'd0, value} : {4'd0, correction};
+      multiplier = (step == 4'd4) ? product[37:18] : estimate;
     end
-
-    pipelined_multiplier #(
-      .A_WIDTH  (20),
-      .B_WIDTH  (20),
-      .A_SIGNED (1'b0),
-      .B_SIGNED (1'b0)
-    ) u_scale (
-      .clk           (clk),
-      .first_enable  (valid[BASE + 3]),
-      .second_enable (valid[BASE + 4]),
-      .a             (estimate_hold[step][2]),
-      .b             (correction[step]),
-      .product       (scale[step])
-    );
-
-    assign estimate[step + 1] = scale[step][37:18];
   end
 
-  assign out_valid = valid[STAGES-1];
-  assign inverse = estimate[2];
-  assign shift = shift_stage[STAGES-1];
-  assign negative = negative_stage[STAGES-1];
-  assign zero = zero_stage[STAGES-1];
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      busy <= 1'b0;
+      step <= 4'd0;
+      issued <= 1'b0;
+      out_valid <= 1'b0;
+    end else begin
+      issued <= issue | scale_valid;
+      out_valid <= busy & (step == 4'd8);
+      if (normal_advance) begin
+        busy <= 1'b1;
+        step <= 4'd0;
+      end else if (busy && !hold) begin
+        busy <= (step != 4'd8);
+        step <= step + 4'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (normal_advance) begin
+      value <= normal_value;
+      estimate <= {1'b0, seed};
+      value_shift <= normal_shift;
+      value_negative <= normal_negative;
+      value_zero <= normal_zero;
+    end else if (step == 4'd4) begin
+      estimate <= product[37:18];
+    end
+    if (busy && step == 4'd8) begin
+      inverse <= product[37:18];
+      shift <= value_shift;
+      negative <= value_negative;
+      zero <= value_zero;
+    end
+  end
+
+  pipelined_multiplier #(
+    .A_WIDTH  (24),
+    .B_WIDTH  (20),
+    .A_SIGNED (1'b1),
+    .B_SIGNED (1'b0)
+  ) u_multiplier (
+    .clk           (clk),
+    .first_enable  (issue | scale_valid),
+    .second_enable (issued),
+    .a             (multiplicand),
+    .b             (multiplier),
+    .product       (product)
+  );
 
 endmodule

@@ -62,11 +62,22 @@ module row_input (
   logic        early_last;
   logic        at_final;
   logic        store;
-  logic        store_ready;
-  logic        store_buffer;
-  logic        granted;
   logic        row_error;
-  logic        row_complete;
+
+  // checked beat on its way to the row buffer
+  logic         stage_valid;
+  logic [127:0] stage_data;
+  logic         stage_first;
+  logic         stage_final;
+  logic         stage_store;
+  logic         stage_error;
+  logic         stage_in_row;
+  logic [6:0]   stage_start;
+  logic         stage_advance;
+  logic         store_ready;
+  logic         store_buffer;
+  logic         granted;
+  logic         row_complete;
   logic        allocate;
   logic        release_slot;
   logic [19:0] allocate_mask;
@@ -74,7 +85,8 @@ module row_input (
   logic [4:0]  complete_slot;
   logic [6:0]  complete_start;
 
-  assign unit_enable = reset_active | row_in_valid | (skid_count != 2'd0) | clear_rows | take | free_valid | refresh;
+  assign unit_enable = reset_active | row_in_valid | (skid_count != 2'd0) | stage_valid | clear_rows | take | free_valid
+                     | refresh;
 
   clock_gate u_clock_gate (
     .clk         (clk),
@@ -88,7 +100,7 @@ module row_input (
     if (!rst_n) begin
       refresh <= 1'b1;
     end else begin
-      refresh <= row_in_valid | (skid_count != 2'd0) | clear_rows | take | free_valid;
+      refresh <= row_in_valid | (skid_count != 2'd0) | stage_valid | clear_rows | take | free_valid;
     end
   end
 
@@ -125,7 +137,7 @@ module row_input (
     end
   end
 
-  // format check
+  // format check as a beat leaves the skid buffer
   assign head_valid = (skid_count != 2'd0) & ~clear_rows;
   assign head_start = skid_head[126:120];
   assign head_last = skid_head[127];
@@ -135,46 +147,82 @@ module row_input (
   assign bad_now = ~first & (bad | (head_start != row_start));
   assign at_final = (column_now >= 8'd123);
   assign early_last = head_last & ~at_final;
-  assign row_error = head_valid & ~skipping & (early_last | (at_final & (~head_last | bad_now)));
+  assign row_error = ~skipping & (early_last | (at_final & (~head_last | bad_now)));
   assign store = ~skipping & ~row_error;
-  assign store_ready = first ? free_slot_valid : 1'b1;
-  assign store_buffer = first ? free_slot[0] : row_slot[0];
 
-  assign west_valid[0] = head_valid & store & store_ready & ~store_buffer;
-  assign west_valid[1] = head_valid & store & store_ready & store_buffer;
-  assign west_address = first ? free_base : row_address;
-  assign west_data = skid_head;
-  assign granted = |(west_grant & west_valid);
-
-  assign pop = head_valid & (store ? granted : 1'b1);
-
-  assign row_complete = granted & at_final;
-  assign allocate = granted & first;
-  assign release_slot = row_error & in_row;
-  assign complete_slot = first ? free_slot : row_slot;
-  assign complete_start = first ? head_start : row_start;
+  // beats leave the skid buffer whenever the stage is free and never wait on the row buffers
+  assign pop = head_valid & (~stage_valid | stage_advance);
 
   always_ff @(posedge gated_clk) begin
     if (!rst_n || clear_rows) begin
       in_row <= 1'b0;
       skipping <= 1'b0;
+      bad <= 1'b0;
     end else if (pop) begin
       if (skipping) begin
         skipping <= ~head_last;
       end else if (row_error) begin
         in_row <= 1'b0;
         skipping <= at_final & ~head_last;
-      end else if (granted) begin
+      end else begin
         in_row <= ~at_final;
+        bad <= bad_now;
+      end
+    end
+  end
+
+  // a row with a changed start column still runs to its beat count before it is dropped
+  always_ff @(posedge gated_clk) begin
+    if (pop && store) begin
+      row_column <= column_now + 8'd6;
+      if (first) begin
+        row_start <= head_start;
       end
     end
   end
 
   always_ff @(posedge gated_clk) begin
+    if (!rst_n || clear_rows) begin
+      stage_valid <= 1'b0;
+    end else if (pop) begin
+      stage_valid <= 1'b1;
+    end else if (stage_advance) begin
+      stage_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (pop) begin
+      stage_data <= skid_head;
+      stage_first <= first;
+      stage_final <= at_final;
+      stage_store <= store;
+      stage_error <= row_error;
+      stage_in_row <= in_row;
+      stage_start <= first ? head_start : row_start;
+    end
+  end
+
+  // row buffer write
+  assign store_ready = stage_first ? free_slot_valid : 1'b1;
+  assign store_buffer = stage_first ? free_slot[0] : row_slot[0];
+
+  assign west_valid[0] = stage_valid & stage_store & store_ready & ~store_buffer;
+  assign west_valid[1] = stage_valid & stage_store & store_ready & store_buffer;
+  assign west_address = stage_first ? free_base : row_address;
+  assign west_data = stage_data;
+  assign granted = |(west_grant & west_valid);
+  assign stage_advance = stage_valid & (stage_store ? granted : 1'b1);
+
+  assign row_complete = granted & stage_final;
+  assign allocate = granted & stage_first;
+  assign release_slot = stage_advance & stage_error & stage_in_row;
+  assign complete_slot = stage_first ? free_slot : row_slot;
+  assign complete_start = stage_start;
+
+  always_ff @(posedge gated_clk) begin
     if (granted) begin
-      row_column <= column_now + 8'd6;
-      if (first) begin
-        row_start <= head_start;
+      if (stage_first) begin
         row_slot <= free_slot;
         row_address <= free_base + 8'd1;
       end else begin
@@ -183,20 +231,11 @@ module row_input (
     end
   end
 
-  // a row with a changed start column still runs to its beat count before it is dropped
-  always_ff @(posedge gated_clk) begin
-    if (!rst_n || clear_rows) begin
-      bad <= 1'b0;
-    end else if (granted) begin
-      bad <= bad_now;
-    end
-  end
-
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
       format_error <= 1'b0;
     end else begin
-      format_error <= row_error & pop;
+      format_error <= stage_advance & stage_error;
     end
   end
 

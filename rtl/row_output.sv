@@ -72,13 +72,13 @@ module row_output (
   logic [7:0]  tail_span;
   logic [15:0] tail_span_scaled;
 
-  // beat queue ahead of the port register
-  logic [127:0] queue_head;
-  logic [127:0] queue_tail;
+  // two beats, the older one on the port
+  logic [127:0] queue [2];
+  logic        queue_write;
+  logic        queue_read;
   logic [1:0]  queue_count;
   logic        queue_push;
   logic [127:0] queue_push_data;
-  logic        queue_pop;
   logic        output_valid;
   logic        port_take;
   logic        solve_last;
@@ -117,7 +117,7 @@ module row_output (
           end
         end
         DRAIN: begin
-          if (queue_count == 2'd0 && !output_valid) begin
+          if (queue_count == 2'd0) begin
             state <= IDLE;
             command_done <= 1'b1;
           end
@@ -185,7 +185,7 @@ module row_output (
     if (!rst_n || state == IDLE) begin
       reserved <= 3'd0;
     end else begin
-      reserved <= reserved + (request_issue ? {1'b0, request_need} : 3'd0) - {2'd0, queue_pop};
+      reserved <= reserved + (request_issue ? {1'b0, request_need} : 3'd0) - {2'd0, port_take};
     end
   end
 
@@ -251,49 +251,35 @@ module row_output (
   end
 
   // beat queue
+  // the port reads the older entry straight from the queue and row_out_ready steers only the pointers
   assign queue_push = beat_push | (solve_valid & solve_ready);
   assign queue_push_data = beat_push ? {beat_last, response_row, beat_entries} : solve_data;
+  assign output_valid = (queue_count != 2'd0);
   assign port_take = output_valid & row_out_ready;
-  assign queue_pop = (queue_count != 2'd0) & (~output_valid | row_out_ready);
 
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
+      queue_write <= 1'b0;
+      queue_read <= 1'b0;
       queue_count <= 2'd0;
-      output_valid <= 1'b0;
     end else begin
-      queue_count <= queue_count + {1'b0, queue_push} - {1'b0, queue_pop};
-      if (queue_pop) begin
-        output_valid <= 1'b1;
-      end else if (port_take) begin
-        output_valid <= 1'b0;
+      if (queue_push) begin
+        queue_write <= ~queue_write;
       end
-    end
-  end
-
-  always_ff @(posedge gated_clk) begin
-    if (queue_pop) begin
-      row_out_data <= queue_head;
-    end
-  end
-
-  always_ff @(posedge gated_clk) begin
-    if (queue_pop) begin
-      if (queue_count == 2'd2) begin
-        queue_head <= queue_tail;
-      end else begin
-        queue_head <= queue_push_data;
+      if (port_take) begin
+        queue_read <= ~queue_read;
       end
-    end else if (queue_push && queue_count == 2'd0) begin
-      queue_head <= queue_push_data;
+      queue_count <= queue_count + {1'b0, queue_push} - {1'b0, port_take};
     end
   end
 
   always_ff @(posedge gated_clk) begin
-    if (queue_push && ((queue_count == 2'd1 && !queue_pop) || (queue_count == 2'd2 && queue_pop))) begin
-      queue_tail <= queue_push_data;
+    if (queue_push) begin
+      queue[queue_write] <= queue_push_data;
     end
   end
 
+  assign row_out_data = queue[queue_read];
   assign row_out_valid = output_valid & reset_sync_n;
 
 endmodule

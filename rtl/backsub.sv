@@ -174,19 +174,40 @@ module backsub (
   logic               m1_valid;
   logic               m1_first;
   logic               m1_final;
+  logic [47:0]        m1_sum_even;
+  logic [47:0]        m1_carry_even;
+  logic [47:0]        m1_sum_odd;
+  logic [47:0]        m1_carry_odd;
   logic               m2_valid;
-  logic               m2_first;
   logic               m2_final;
-  logic signed [39:0] m2_product_even;
-  logic signed [39:0] m2_product_odd;
-  logic signed [47:0] accumulator;
-  logic [47:0]        accumulator_base;
+  logic [47:0]        base_sum;
+  logic [47:0]        base_carry;
+  logic [47:0]        level1_sum [2];
+  logic [47:0]        level1_carry [2];
+  logic [47:0]        level2_sum;
+  logic [47:0]        level2_carry;
   logic [47:0]        accumulator_sum;
   logic [47:0]        accumulator_carry;
   logic               a_final;
+  logic               b_final;
+
+  // right-hand side less the sum, resolved 16 bits a cycle
+  logic [47:0]        rhs_shifted;
+  logic [47:0]        resolve_sum;
+  logic [47:0]        resolve_carry;
+  logic [16:0]        low_total;
+  logic [16:0]        middle_total;
+  logic [16:0]        high_total;
+  logic               a_bit;
+  logic               a_carry;
+  logic [31:0]        a_sum;
+  logic [31:0]        a_carry_row;
+  logic [16:0]        b_low;
+  logic [15:0]        b_sum;
+  logic [15:0]        b_carry_row;
+  logic               b_carry;
 
   // increment pipeline
-  logic signed [47:0] difference;
   logic               u_valid;
   logic [32:0]        u_difference;
   logic               u_fits;
@@ -686,10 +707,12 @@ module backsub (
       m1_valid <= 1'b0;
       m2_valid <= 1'b0;
       a_final <= 1'b0;
+      b_final <= 1'b0;
     end else begin
       m1_valid <= s_valid;
       m2_valid <= m1_valid;
       a_final <= m2_valid & m2_final;
+      b_final <= a_final;
     end
   end
 
@@ -699,54 +722,94 @@ module backsub (
       m1_final <= s_final;
     end
     if (m1_valid) begin
-      m2_first <= m1_first;
       m2_final <= m1_final;
     end
   end
 
+  // two lanes, each product left in carry-save form over the full 48 bits
   pipelined_multiplier #(
     .A_WIDTH  (20),
     .B_WIDTH  (20),
     .A_SIGNED (1'b1),
-    .B_SIGNED (1'b1)
+    .B_SIGNED (1'b1),
+    .WIDTH    (48)
   ) u_lane_even (
     .clk           (gated_clk),
     .first_enable  (s_valid),
-    .second_enable (m1_valid),
+    .second_enable (1'b0),
     .a             (s_row_even),
     .b             (s_delta_even),
-    .product       (m2_product_even)
+    .sum           (m1_sum_even),
+    .carry         (m1_carry_even),
+    .product       ()
   );
 
   pipelined_multiplier #(
     .A_WIDTH  (20),
     .B_WIDTH  (20),
     .A_SIGNED (1'b1),
-    .B_SIGNED (1'b1)
+    .B_SIGNED (1'b1),
+    .WIDTH    (48)
   ) u_lane_odd (
     .clk           (gated_clk),
     .first_enable  (s_valid),
-    .second_enable (m1_valid),
+    .second_enable (1'b0),
     .a             (s_row_odd),
     .b             (s_delta_odd),
-    .product       (m2_product_odd)
+    .sum           (m1_sum_odd),
+    .carry         (m1_carry_odd),
+    .product       ()
   );
 
-  // both products join the sum in one carry-save row ahead of a single carry chain
-  assign accumulator_base = m2_first ? 48'd0 : accumulator;
-  assign accumulator_sum = accumulator_base ^ 48'(m2_product_even) ^ 48'(m2_product_odd);
-  assign accumulator_carry = {(accumulator_base[46:0] & 47'(m2_product_even)) | (accumulator_base[46:0] & 47'(m2_product_odd))
-                              | (47'(m2_product_even) & 47'(m2_product_odd)), 1'b0};
+  // carry-save accumulator, six rows into two without a carry chain
+  assign base_sum = m1_first ? 48'd0 : accumulator_sum;
+  assign base_carry = m1_first ? 48'd0 : accumulator_carry;
+
+  always_comb begin
+    level1_sum[0] = m1_sum_even ^ m1_carry_even ^ m1_sum_odd;
+    level1_carry[0] = {(m1_sum_even[46:0] & m1_carry_even[46:0]) | (m1_sum_even[46:0] & m1_sum_odd[46:0])
+                       | (m1_carry_even[46:0] & m1_sum_odd[46:0]), 1'b0};
+    level1_sum[1] = m1_carry_odd ^ base_sum ^ base_carry;
+    level1_carry[1] = {(m1_carry_odd[46:0] & base_sum[46:0]) | (m1_carry_odd[46:0] & base_carry[46:0])
+                       | (base_sum[46:0] & base_carry[46:0]), 1'b0};
+    level2_sum = level1_sum[0] ^ level1_carry[0] ^ level1_sum[1];
+    level2_carry = {(level1_sum[0][46:0] & level1_carry[0][46:0]) | (level1_sum[0][46:0] & level1_sum[1][46:0])
+                    | (level1_carry[0][46:0] & level1_sum[1][46:0]), 1'b0};
+  end
 
   always_ff @(posedge gated_clk) begin
-    if (m2_valid) begin
-      accumulator <= accumulator_sum + accumulator_carry;
+    if (m1_valid) begin
+      accumulator_sum <= level2_sum ^ level2_carry ^ level1_carry[1];
+      accumulator_carry <= {(level2_sum[46:0] & level2_carry[46:0]) | (level2_sum[46:0] & level1_carry[1][46:0])
+                            | (level2_carry[46:0] & level1_carry[1][46:0]), 1'b0};
     end
   end
 
-  // right-hand side less the sum, then clamped a cycle later
+  // d * 2^15 - sum as d * 2^15 + ~sum + ~carry + 2, one carry-save row then 16 bits a cycle
   // the sum stays below 2^45 and 48 bits hold the difference exactly
-  assign difference = (48'($signed(rhs_fifo[rhs_read])) <<< 15) - accumulator;
+  assign rhs_shifted = {{13{rhs_fifo[rhs_read][19]}}, rhs_fifo[rhs_read], 15'd0};
+  assign resolve_sum = rhs_shifted ^ ~accumulator_sum ^ ~accumulator_carry;
+  assign resolve_carry = {(rhs_shifted[46:0] & ~accumulator_sum[46:0]) | (rhs_shifted[46:0] & ~accumulator_carry[46:0])
+                          | (~accumulator_sum[46:0] & ~accumulator_carry[46:0]), 1'b1};
+  assign low_total = {1'b0, resolve_sum[15:0]} + {1'b0, resolve_carry[15:0]} + 17'd1;
+  assign middle_total = {1'b0, a_sum[15:0]} + {1'b0, a_carry_row[15:0]} + {16'd0, a_carry};
+  assign high_total = {1'b0, b_sum} + {1'b0, b_carry_row} + {16'd0, b_carry};
+
+  always_ff @(posedge gated_clk) begin
+    if (m2_valid && m2_final) begin
+      a_bit <= low_total[15];
+      a_carry <= low_total[16];
+      a_sum <= resolve_sum[47:16];
+      a_carry_row <= resolve_carry[47:16];
+    end
+    if (a_final) begin
+      b_low <= {middle_total[15:0], a_bit};
+      b_carry <= middle_total[16];
+      b_sum <= a_sum[31:16];
+      b_carry_row <= a_carry_row[31:16];
+    end
+  end
+
   assign u_fits = (u_difference[32:23] == 10'd0) | (u_difference[32:23] == 10'h3ff);
 
   always_ff @(posedge gated_clk) begin
@@ -758,7 +821,7 @@ module backsub (
       f1_valid <= 1'b0;
       f2_valid <= 1'b0;
     end else begin
-      u_valid <= a_final;
+      u_valid <= b_final;
       t_valid <= u_valid;
       d1_valid <= t_valid;
       d2_valid <= d1_valid;
@@ -768,8 +831,8 @@ module backsub (
   end
 
   always_ff @(posedge gated_clk) begin
-    if (a_final) begin
-      u_difference <= difference[47:15];
+    if (b_final) begin
+      u_difference <= {high_total[15:0], b_low};
     end
     if (u_valid) begin
       if (u_fits) begin

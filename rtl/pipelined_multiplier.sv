@@ -2,17 +2,19 @@ module pipelined_multiplier #(
   parameter int A_WIDTH = 20,
   parameter int B_WIDTH = 20,
   parameter bit A_SIGNED = 1'b1,
-  parameter bit B_SIGNED = 1'b1
+  parameter bit B_SIGNED = 1'b1,
+  parameter int WIDTH = A_WIDTH + B_WIDTH
 ) (
   input  logic                       clk,
   input  logic                       first_enable,
   input  logic                       second_enable,
   input  logic [A_WIDTH-1:0]         a,
   input  logic [B_WIDTH-1:0]         b,
-  output logic [A_WIDTH+B_WIDTH-1:0] product
+  output logic [WIDTH-1:0]           sum,
+  output logic [WIDTH-1:0]           carry,
+  output logic [WIDTH-1:0]           product
 );
 
-  localparam int WIDTH = A_WIDTH + B_WIDTH;
   localparam int A_EXTENDED = A_SIGNED ? A_WIDTH : A_WIDTH + 1;
   localparam int B_EXTENDED = B_SIGNED ? B_WIDTH : B_WIDTH + 1;
   localparam int DIGITS = (B_EXTENDED + 1) / 2;
@@ -56,8 +58,7 @@ module pipelined_multiplier #(
   logic [2*DIGITS:0]     multiplier;
   logic [DIGITS-1:0]     negate;
   logic [WIDTH-1:0]      negate_row;
-  logic [WIDTH-1:0]      sum;
-  logic [WIDTH-1:0]      carry;
+  logic [WIDTH-1:0]      total;
 
   assign multiplicand = A_SIGNED ? ROW_WIDTH'($signed(a)) : ROW_WIDTH'(a);
   assign multiplier = B_SIGNED ? {(2*DIGITS)'($signed(b)), 1'b0} : {(2*DIGITS)'(b), 1'b0};
@@ -121,9 +122,28 @@ module pipelined_multiplier #(
     end
   end
 
+  // final add in blocks, each formed for both carries in and picked by the block below
+  localparam int BLOCK = 11;
+  localparam int BLOCKS = (WIDTH + BLOCK - 1) / BLOCK;
+
+  logic [BLOCKS:0] block_carry;
+
+  assign block_carry[0] = 1'b0;
+
+  for (genvar block = 0; block < BLOCKS; block++) begin : g_block
+    localparam int LOW = block * BLOCK;
+    localparam int SIZE = (WIDTH - LOW < BLOCK) ? WIDTH - LOW : BLOCK;
+    logic [SIZE:0] with_zero;
+    logic [SIZE:0] with_one;
+    assign with_zero = {1'b0, sum[LOW +: SIZE]} + {1'b0, carry[LOW +: SIZE]};
+    assign with_one = {1'b0, sum[LOW +: SIZE]} + {1'b0, carry[LOW +: SIZE]} + (SIZE + 1)'(1);
+    assign total[LOW +: SIZE] = block_carry[block] ? with_one[SIZE-1:0] : with_zero[SIZE-1:0];
+    assign block_carry[block + 1] = block_carry[block] ? with_one[SIZE] : with_zero[SIZE];
+  end
+
   always_ff @(posedge clk) begin
     if (second_enable) begin
-      product <= sum + carry;
+      product <= total;
     end
   end
 

@@ -37,9 +37,11 @@ module reciprocal (
   // newton steps on one shared multiplier
   logic        busy;
   logic [3:0]  step;
+  logic        issue_step;
   logic        issue;
   logic        issued;
   logic        check;
+  logic        last_step;
   logic [18:0] value;
   logic [4:0]  value_shift;
   logic        value_negative;
@@ -49,13 +51,14 @@ module reciprocal (
   logic [23:0] multiplicand;
   logic [19:0] multiplier;
   logic [19:0] correction;
+  logic [19:0] correction_held;
 
   assign magnitude = diagonal[19] ? -{diagonal[19], diagonal} : {diagonal[19], diagonal};
   assign clamped = (magnitude > 21'd524287) ? 19'h7ffff : magnitude[18:0];
 
   assign in_ready = ~clamp_valid | clamp_advance;
   assign clamp_advance = clamp_valid & (~normal_valid | normal_advance);
-  assign normal_advance = normal_valid & (~busy | (step == 4'd8));
+  assign normal_advance = normal_valid & (~busy | last_step);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -175,20 +178,29 @@ module reciprocal (
     endcase
   end
 
-  // steps 0, 2, 4 and 6 issue mr * Z, Z * w, mr * Z and Z * w, each product back two cycles later
+  // steps 0, 3, 5 and 8 issue mr * Z, Z * w, mr * Z and Z * w, each product back two cycles later
+  // w is registered in steps 2 and 7 to keep the subtraction out of the multiplier's first stage
   // a scaling for the increments takes the multiplier first and holds the step one cycle
-  assign hold = busy & ~step[0] & (step != 4'd8) & scale_valid;
-  assign issue = busy & ~step[0] & (step != 4'd8) & ~scale_valid;
-  assign check = ~step[1];
+  assign issue_step = (step == 4'd0) | (step == 4'd3) | (step == 4'd5) | (step == 4'd8);
+  assign last_step = (step == 4'd10);
+  assign hold = busy & issue_step & scale_valid;
+  assign issue = busy & issue_step & ~scale_valid;
+  assign check = (step == 4'd0) | (step == 4'd5);
   assign correction = 20'h80000 - product[38:19];
+
+  always_ff @(posedge clk) begin
+    if (step == 4'd2 || step == 4'd7) begin
+      correction_held <= correction;
+    end
+  end
 
   always_comb begin
     if (scale_valid) begin
       multiplicand = scale_value;
       multiplier = scale_inverse;
     end else begin
-      multiplicand = check ? {5'd0, value} : {4'd0, correction};
-      multiplier = (step == 4'd4) ? product[37:18] : estimate;
+      multiplicand = check ? {5'd0, value} : {4'd0, correction_held};
+      multiplier = (step == 4'd5) ? product[37:18] : estimate;
     end
   end
 
@@ -200,12 +212,12 @@ module reciprocal (
       out_valid <= 1'b0;
     end else begin
       issued <= issue | scale_valid;
-      out_valid <= busy & (step == 4'd8);
+      out_valid <= busy & last_step;
       if (normal_advance) begin
         busy <= 1'b1;
         step <= 4'd0;
       end else if (busy && !hold) begin
-        busy <= (step != 4'd8);
+        busy <= ~last_step;
         step <= step + 4'd1;
       end
     end
@@ -218,10 +230,10 @@ module reciprocal (
       value_shift <= normal_shift;
       value_negative <= normal_negative;
       value_zero <= normal_zero;
-    end else if (step == 4'd4) begin
+    end else if (step == 4'd5) begin
       estimate <= product[37:18];
     end
-    if (busy && step == 4'd8) begin
+    if (busy && last_step) begin
       inverse <= product[37:18];
       shift <= value_shift;
       negative <= value_negative;
@@ -240,6 +252,8 @@ module reciprocal (
     .second_enable (issued),
     .a             (multiplicand),
     .b             (multiplier),
+    .sum           (),
+    .carry         (),
     .product       (product)
   );
 

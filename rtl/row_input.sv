@@ -119,20 +119,17 @@ module row_input (
     end
   end
 
+  // the data registers load whether or not a beat is offered, so row_in_valid steers only the count
   always_ff @(posedge gated_clk) begin
-    if (pop) begin
-      if (skid_count == 2'd2) begin
-        skid_head <= skid_tail;
-      end else begin
-        skid_head <= row_in_data;
-      end
-    end else if (push && skid_count == 2'd0) begin
+    if (pop && skid_count == 2'd2) begin
+      skid_head <= skid_tail;
+    end else if (pop || skid_count == 2'd0) begin
       skid_head <= row_in_data;
     end
   end
 
   always_ff @(posedge gated_clk) begin
-    if (push && skid_count == 2'd1 && !pop) begin
+    if (skid_count != 2'd2) begin
       skid_tail <= row_in_data;
     end
   end
@@ -283,7 +280,7 @@ module row_input (
   end
 
   // complete rows in arrival order
-  assign queue_tail = (queue_head + queue_count >= 5'd20) ? queue_head + queue_count - 5'd20 : queue_head + queue_count;
+  assign queue_tail = (6'(queue_head) + 6'(queue_count) >= 6'd20) ? queue_head + queue_count - 5'd20 : queue_head + queue_count;
   assign rows_buffered = queue_count;
   assign queue_slot = queue_entry[queue_head][11:7];
   assign queue_start = queue_entry[queue_head][6:0];

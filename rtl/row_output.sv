@@ -49,10 +49,13 @@ module row_output (
   logic [2:0]  reserved;
   logic [1:0]  request_need;
   logic [2:0]  request_offset;
+  logic [4:0]  request_first_word;
   logic        request_issue;
   logic        request_row_end;
 
-  // response cursor
+  // response cursor, one cycle behind the slices
+  logic        response_valid;
+  logic [119:0] response_data;
   logic [6:0]  response_row;
   logic [4:0]  response_word;
   logic [4:0]  response_first_word;
@@ -72,18 +75,18 @@ module row_output (
   logic [7:0]  tail_span;
   logic [15:0] tail_span_scaled;
 
-  // two beats, the older one on the port
-  logic [127:0] queue [2];
-  logic        queue_write;
-  logic        queue_read;
-  logic [1:0]  queue_count;
+  // port register with one skid entry ahead of it
+  logic        port_valid;
+  logic [127:0] port_data;
+  logic        skid_valid;
+  logic [127:0] skid_data;
+  logic        port_load;
+  logic        port_take;
   logic        queue_push;
   logic [127:0] queue_push_data;
-  logic        output_valid;
-  logic        port_take;
   logic        solve_last;
 
-  assign unit_enable = reset_active | start_spill | start_solve | (state != IDLE) | output_valid | command_done;
+  assign unit_enable = reset_active | start_spill | start_solve | (state != IDLE) | port_valid | command_done;
 
   clock_gate u_clock_gate (
     .clk         (clk),
@@ -117,7 +120,7 @@ module row_output (
           end
         end
         DRAIN: begin
-          if (queue_count == 2'd0) begin
+          if (!port_valid) begin
             state <= IDLE;
             command_done <= 1'b1;
           end
@@ -130,13 +133,12 @@ module row_output (
   end
 
   assign read_active = (state == SPILL);
-  assign solve_ready = (state == SOLVE) & (queue_count != 2'd2);
+  assign solve_ready = (state == SOLVE) & ~skid_valid;
   assign solve_last = solve_valid & solve_ready & solve_data[127];
 
   // spill reads, words of the row from its diagonal word to word 21
   assign request_row_end = (request_word == 5'd21);
-  assign request_offset = 3'(request_row - 7'(sixth(request_row)) * 7'd6);
-  assign request_need = {1'b0, ~((request_word == sixth(request_row)) & (request_offset != 3'd0))}
+  assign request_need = {1'b0, ~((request_word == request_first_word) & (request_offset != 3'd0))}
                       + {1'b0, request_row_end & ((request_offset == 3'd1) | (request_offset == 3'd2))};
   assign request_issue = request_active & slices_awake & ~request_spacing & ({1'b0, reserved} + {2'd0, request_need} <= 4'd2);
 
@@ -160,14 +162,19 @@ module row_output (
     end
   end
 
+  // the diagonal word and the diagonal's place in it step along with the row
   always_ff @(posedge gated_clk) begin
     if (state == IDLE) begin
       request_row <= spill_first;
       request_word <= sixth(spill_first);
+      request_first_word <= sixth(spill_first);
+      request_offset <= 3'(spill_first - 7'(sixth(spill_first)) * 7'd6);
     end else if (request_issue) begin
       if (request_row_end) begin
         request_row <= request_row + 7'd1;
-        request_word <= sixth(request_row + 7'd1);
+        request_word <= request_first_word + {4'd0, request_offset == 3'd5};
+        request_first_word <= request_first_word + {4'd0, request_offset == 3'd5};
+        request_offset <= (request_offset == 3'd5) ? 3'd0 : request_offset + 3'd1;
       end else begin
         request_word <= request_word + 5'd1;
       end
@@ -189,8 +196,21 @@ module row_output (
     end
   end
 
+  // the response is registered here first because the slice pins arrive late
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n) begin
+      response_valid <= 1'b0;
+    end else begin
+      response_valid <= read_response_valid & (state == SPILL);
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    response_data <= read_response_data[119:0];
+  end
+
   // realign stored words to beats that start at the row's own column
-  assign window = flush_pending ? {120'd0, previous_word} : {read_response_data[119:0], previous_word};
+  assign window = flush_pending ? {120'd0, previous_word} : {response_data, previous_word};
   assign tail_span = 8'd128 - {1'b0, response_row};
   assign tail_span_scaled = tail_span * 8'd171;
 
@@ -199,17 +219,17 @@ module row_output (
       if (response_column + 8'(entry) > 8'd128) begin
         beat_entries[entry * 20 +: 20] = 20'd0;
       end else if (response_offset == 3'd0) begin
-        beat_entries[entry * 20 +: 20] = read_response_data[entry * 20 +: 20];
+        beat_entries[entry * 20 +: 20] = response_data[entry * 20 +: 20];
       end else begin
         beat_entries[entry * 20 +: 20] = window[(int'(response_offset) + entry) * 20 +: 20];
       end
     end
   end
 
-  assign beat_push = (state == SPILL) & (flush_pending | (read_response_valid & ~((response_word == response_first_word) & (response_offset != 3'd0))));
+  assign beat_push = (state == SPILL) & (flush_pending | (response_valid & ~((response_word == response_first_word) & (response_offset != 3'd0))));
   assign beat_last = (response_beat == response_final_beat);
   assign response_flush = (response_offset == 3'd1) | (response_offset == 3'd2);
-  assign response_row_end = (read_response_valid & (response_word == 5'd21) & ~response_flush) | flush_pending;
+  assign response_row_end = (response_valid & (response_word == 5'd21) & ~response_flush) | flush_pending;
 
   always_ff @(posedge gated_clk) begin
     if (state == IDLE) begin
@@ -222,25 +242,25 @@ module row_output (
       response_beat <= 5'd0;
       flush_pending <= 1'b0;
     end else begin
-      if (read_response_valid) begin
-        previous_word <= read_response_data[119:0];
+      if (response_valid) begin
+        previous_word <= response_data;
       end
       if (beat_push) begin
         response_column <= response_column + 8'd6;
         response_beat <= response_beat + 5'd1;
       end
-      flush_pending <= read_response_valid & (response_word == 5'd21) & response_flush;
+      flush_pending <= response_valid & (response_word == 5'd21) & response_flush;
       if (response_row_end) begin
         if (response_row == spill_last) begin
           response_active <= 1'b0;
         end
         response_row <= response_row + 7'd1;
-        response_word <= sixth(response_row + 7'd1);
-        response_first_word <= sixth(response_row + 7'd1);
+        response_word <= response_first_word + {4'd0, response_offset == 3'd5};
+        response_first_word <= response_first_word + {4'd0, response_offset == 3'd5};
         response_offset <= (response_offset == 3'd5) ? 3'd0 : response_offset + 3'd1;
         response_column <= {1'b0, response_row} + 8'd1;
         response_beat <= 5'd0;
-      end else if (read_response_valid) begin
+      end else if (response_valid) begin
         response_word <= response_word + 5'd1;
       end
     end
@@ -251,35 +271,37 @@ module row_output (
   end
 
   // beat queue
-  // the port reads the older entry straight from the queue and row_out_ready steers only the pointers
+  // row_out_ready only picks which register loads, so the port is driven straight from flops
   assign queue_push = beat_push | (solve_valid & solve_ready);
   assign queue_push_data = beat_push ? {beat_last, response_row, beat_entries} : solve_data;
-  assign output_valid = (queue_count != 2'd0);
-  assign port_take = output_valid & row_out_ready;
+  assign port_take = port_valid & row_out_ready;
+  assign port_load = ~port_valid | row_out_ready;
 
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
-      queue_write <= 1'b0;
-      queue_read <= 1'b0;
-      queue_count <= 2'd0;
-    end else begin
-      if (queue_push) begin
-        queue_write <= ~queue_write;
-      end
-      if (port_take) begin
-        queue_read <= ~queue_read;
-      end
-      queue_count <= queue_count + {1'b0, queue_push} - {1'b0, port_take};
+      port_valid <= 1'b0;
+      skid_valid <= 1'b0;
+    end else if (port_load) begin
+      port_valid <= skid_valid | queue_push;
+      skid_valid <= 1'b0;
+    end else if (queue_push) begin
+      skid_valid <= 1'b1;
     end
   end
 
   always_ff @(posedge gated_clk) begin
-    if (queue_push) begin
-      queue[queue_write] <= queue_push_data;
+    if (queue_push && !skid_valid) begin
+      skid_data <= queue_push_data;
     end
   end
 
-  assign row_out_data = queue[queue_read];
-  assign row_out_valid = output_valid & reset_sync_n;
+  always_ff @(posedge gated_clk) begin
+    if (port_load) begin
+      port_data <= skid_valid ? skid_data : queue_push_data;
+    end
+  end
+
+  assign row_out_data = port_data;
+  assign row_out_valid = port_valid & reset_sync_n;
 
 endmodule

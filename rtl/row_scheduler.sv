@@ -65,6 +65,12 @@ module row_scheduler (
   logic [2:0]  take_index;
   logic [4:0]  batch_slot [8];
   logic [6:0]  batch_start [8];
+  logic [4:0]  batch_last_word [8];
+  logic        take_pending;
+  logic [2:0]  take_row;
+  logic [6:0]  take_start;
+  logic [7:0]  take_span;
+  logic [15:0] take_span_scaled;
   logic [4:0]  first_pass;
   logic        flush_returned;
   logic        clear_returned;
@@ -73,6 +79,7 @@ module row_scheduler (
   logic [7:0]  present;
   logic [7:0]  active_now;
   logic [7:0]  active_next;
+  logic [4:0]  start_pass;
   logic [7:0]  active_first;
   logic [7:0]  above;
   logic [7:0]  later_rows;
@@ -90,8 +97,8 @@ module row_scheduler (
   logic        read_buffer;
   logic [7:0]  read_base;
   logic [7:0]  setup_column;
-  logic [7:0]  setup_span;
-  logic [15:0] setup_span_scaled;
+  logic [7:0]  pass_span;
+  logic [15:0] pass_span_scaled;
   logic        setup_first;
   logic        word_available;
   logic        request_free;
@@ -275,14 +282,48 @@ module row_scheduler (
     end
   end
 
-  // rows of the batch that take part in a pass
+  // last word of each row's first pass, worked out the cycle after the row is taken
+  assign take_span = 8'd128 - {1'b0, take_start};
+  assign take_span_scaled = take_span * 8'd171;
+
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n) begin
+      take_pending <= 1'b0;
+    end else begin
+      take_pending <= (state == TAKE);
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (state == TAKE) begin
+      take_row <= take_index;
+      take_start <= queue_start;
+    end
+    if (take_pending) begin
+      batch_last_word[take_row] <= take_span_scaled[14:10];
+    end
+  end
+
+  // rows of the batch that take part in this pass and the next, updated as the pass changes
+  assign start_pass = load_mode ? 5'd0 : first_pass;
+
   always_comb begin
     for (int row = 0; row < 8; row++) begin
       present[row] = (row < batch_count);
-      active_now[row] = present[row] & (load_mode | (batch_start[row][6:2] <= read_pass));
-      active_next[row] = present[row] & (batch_start[row][6:2] <= read_pass + 5'd1);
       active_first[row] = present[row] & (load_mode | (batch_start[row][6:2] <= first_pass));
       above[row] = (row > read_row);
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    for (int row = 0; row < 8; row++) begin
+      if (state == START) begin
+        active_now[row] <= present[row] & (load_mode | (batch_start[row][6:2] <= start_pass));
+        active_next[row] <= present[row] & (batch_start[row][6:2] <= start_pass + 5'd1);
+      end else if (last_issue && later_rows == 8'd0) begin
+        active_now[row] <= present[row] & (load_mode | (batch_start[row][6:2] <= read_pass + 5'd1));
+        active_next[row] <= present[row] & (batch_start[row][6:2] <= read_pass + 5'd2);
+      end
     end
   end
 
@@ -308,8 +349,8 @@ module row_scheduler (
   // read cursor
   assign setup_first = load_mode | (batch_start[read_row][6:2] == read_pass);
   assign setup_column = setup_first ? {1'b0, batch_start[read_row]} : {1'b0, read_pass, 2'b00};
-  assign setup_span = 8'd128 - setup_column;
-  assign setup_span_scaled = setup_span * 8'd171;
+  assign pass_span = 8'd128 - {1'b0, read_pass, 2'b00};
+  assign pass_span_scaled = pass_span * 8'd171;
 
   assign word_available = read_first
                         | (writeback_generation[read_row] > read_pass)
@@ -375,7 +416,7 @@ module row_scheduler (
       read_row <= first_row;
     end else if (cursor == CURSOR_SETUP && row_queue_count < 3'd4) begin
       read_first <= setup_first;
-      read_last_word <= setup_span_scaled[14:10];
+      read_last_word <= setup_first ? batch_last_word[read_row] : pass_span_scaled[14:10];
       read_word <= 5'd0;
       read_buffer <= batch_slot[read_row][0];
       read_base <= {batch_slot[read_row][4:1], 4'b0} + {1'b0, batch_slot[read_row][4:1], 3'b0};

@@ -47,6 +47,8 @@ module factor_unit (
 
   logic [15:1] stage;
   logic        start;
+  logic        result_held;
+  logic        taken;
   logic [19:0] diagonal [32];
 
   logic [4:0]  row;
@@ -109,8 +111,11 @@ module factor_unit (
   logic        overflow_next;
 
   // sequencing, one row at a time
-  assign start = lead_valid & (lead_barrier == barrier_done) & ~(|stage) & ~result_valid;
+  assign start = lead_valid & (lead_barrier == barrier_done) & ~(|stage) & ~result_held;
   assign lead_take = start;
+
+  // the result is offered from stage 13, because the lane loads the coefficients three cycles after the row starts
+  assign result_valid = ((|stage[15:13]) & ~taken) | result_held;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -380,10 +385,12 @@ module factor_unit (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      result_valid <= 1'b0;
+      result_held <= 1'b0;
+      taken <= 1'b0;
       overflow <= 1'b0;
     end else begin
-      result_valid <= stage[15] | (result_valid & ~result_take);
+      result_held <= (stage[15] & ~taken & ~result_take) | (result_held & ~result_take);
+      taken <= ~start & (taken | (result_take & (|stage[15:13])));
       overflow <= stage[15] & overflow_next;
     end
   end

@@ -33,6 +33,7 @@ module ring_port_out (
     end
   end
 
-  assign credit_available = (credit_count != '0);
+  // a credit counts in the cycle it arrives
+  assign credit_available = (credit_count != '0) | credit_in;
 
 endmodule

@@ -110,8 +110,6 @@ module slice_control #(
   logic        stall;
   logic        writes_idle;
 
-  logic [19:0] row_cosine;
-  logic [19:0] row_sine;
   logic [19:0] row_diagonal;
   logic [4:0]  row;
   logic [4:0]  slot_row;
@@ -288,18 +286,21 @@ module slice_control #(
     end
   end
 
-  // row coefficients
+  // stored row
   always_ff @(posedge clk) begin
     if (rotate_start) begin
-      row_cosine <= result_cosine;
-      row_sine <= result_sine;
-      row_diagonal <= result_diagonal;
       row <= rotate_row;
     end else if (load_start) begin
-      row_cosine <= ONE;
-      row_sine <= '0;
-      row_diagonal <= head_entry;
       row <= head_column[6:2];
+    end
+  end
+
+  // a row may start before its coefficients are written, so they are read when its first pair reaches the lane
+  always_ff @(posedge clk) begin
+    if (coefficient_load & slot_2.rotate) begin
+      row_diagonal <= result_diagonal;
+    end else if (load_start) begin
+      row_diagonal <= head_entry;
     end
   end
 
@@ -369,8 +370,8 @@ module slice_control #(
 
   assign lane_r = slot_2.load ? entry_2 : stored_entry;
   assign coefficient_load = stage_valid[2] & slot_2.row_first & (slot_2.rotate | slot_2.load);
-  assign coefficient_cosine = row_cosine;
-  assign coefficient_sine = row_sine;
+  assign coefficient_cosine = slot_2.rotate ? result_cosine : ONE;
+  assign coefficient_sine = slot_2.rotate ? result_sine : '0;
 
   // lane results
   assign out_slot = lane_slot[LANE_LATENCY-1];

@@ -330,6 +330,35 @@ in one SRAM (for example slice 0, pass 7, stored row 28: batch row 0 writes word
 in which batch row 1 reads word 5, SRAM 2 address 57). The write then waits one cycle in the SRAM's write-holding
 register, and a read of the held address is served from that register.
 
+Size and lane width
+-------------------
+
+The lane width was set from the first synthesis of ``qru_slice`` (OpenROAD-flow-scripts, slow corner, LVT and RVT,
+hierarchy kept). Logic cells are all cells but buffers and ties.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - ``LANE_MULTIPLIERS``
+     - Logic cells
+     - All cells
+     - UPDATE cycles (bench)
+   * - 4
+     - 42,449
+     - 46,143
+     - 13,332
+   * - 2
+     - 38,315
+     - 41,805
+     - 25,534
+
+Two multipliers come nearer the 25,000 cells planned for a slice, so ``LANE_MULTIPLIERS`` is 2. The UPDATE of six dense
+rows then takes 25,534 cycles, within the 28,000 that the requirements accept at half rate. Both widths stay far
+above the estimate, because the factor unit (three shared multipliers and its pipeline), the 24-entry input queue and
+the word select and merge logic of three SRAMs are larger than the estimate allowed. The top level is about 33,000
+cells against the 16,000 estimated, most of it back-substitution.
+
 Clocks, resets and modes
 ------------------------
 

@@ -1,5 +1,5 @@
 module qru_slice #(
-  parameter int LANE_MULTIPLIERS = 4
+  parameter int LANE_MULTIPLIERS = 2
 ) (
   input  logic         clk,
   input  logic         rst_n,

@@ -37,9 +37,20 @@
     "data": [
       "tests/cases"
     ],
+    "timescale": "1ns/1ps",
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=idle",
+      "+test=core_reset",
+      "+test=apb_reset",
+      "+test=gated_reset",
+      "+test=backpressure",
+      "+test=format",
+      "+test=arith",
+      "+test=collide",
+      "+test=queue",
+      "+test=random"
     ]
   },
   "spec": "doc/interface.rst",

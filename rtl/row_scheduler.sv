@@ -592,7 +592,13 @@ module row_scheduler (
       end else if (word_complete) begin
         writeback_word <= writeback_word + 5'd1;
       end
-      pack_word[return_position * 20 +: 20] <= return_entry;
+      // one constant slice per position, because a variable part-select here comes out of yosys with a
+      // negative offset that verilator misreads
+      for (int position = 0; position < 6; position++) begin
+        if (return_position == 3'(position)) begin
+          pack_word[20 * position +: 20] <= return_entry;
+        end
+      end
     end
   end
 

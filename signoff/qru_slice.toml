@@ -22,3 +22,35 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement"
+
+[[timing.port]]
+name = "*"
+input_pct = [0, 40]
+output_pct = [0, 50]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+against = "mean"
+
+[[timing.port]]
+name = "rst_n"
+input_pct = [0, 50]
+
+[[timing.port]]
+name = "slice_id*"
+input_pct = [0, 50]
+
+[[timing.port]]
+name = "ring_*"
+input_pct = [0, 50]
+
+[[timing.port]]
+name = "rd_req_*"
+input_pct = [0, 50]
+
+[[timing.port]]
+name = "scan_*"
+input_pct = [0, 50]
+
+[[timing.port]]
+name = "test_mode"
+input_pct = [0, 50]

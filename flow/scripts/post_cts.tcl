@@ -1,0 +1,12 @@
+# port budgets count from the built tree, so the SDC is read again
+set ::clock_tree_built 1
+foreach sdc $::env(FLOW_SDC_FILES) {
+  source $sdc
+}
+estimate_parasitics -placement
+
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+report_worst_slack -max
+report_worst_slack -min

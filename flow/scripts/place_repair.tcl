@@ -8,6 +8,9 @@ repair_timing_helper -setup
 
 detailed_placement
 optimize_mirroring
+
+# repair buffers come without supplies
+global_connect
 check_placement -verbose
 estimate_parasitics -placement
 report_tns

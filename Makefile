@@ -1,0 +1,58 @@
+export TMPDIR := /tmp
+export PYTHONDONTWRITEBYTECODE := 1
+
+ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile
+SLICE_FLOW := $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/qru_slice/config.mk
+TOP_FLOW := $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/qru_top/config.mk
+SLICE_RESULTS := build/qru_slice/results
+TOP_RESULTS := build/qru_top/results
+
+include model/model.mk
+
+.PHONY: all ci bench slice-synth slice-place slice slice-views top-synth top-place top views signoff \
+	check-placed check-floorplan early-slice early-top clean
+
+all: views
+
+# testbench and specification lock on both levels
+bench:
+	signoff run signoff/qru_top.toml --only lock,design,bench --out build/signoff/bench/qru_top
+	signoff run signoff/qru_slice.toml --only lock,design,bench --out build/signoff/bench/qru_slice
+
+# qru_slice
+slice-synth:
+	$(SLICE_FLOW) synth
+
+slice-place:
+	$(SLICE_FLOW) place
+
+slice:
+	$(SLICE_FLOW) finish
+
+check-placed:
+	$(SLICE_FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/check_placed.tcl RUN_LOG_NAME_STEM=check_placed
+
+check-floorplan:
+	openroad -exit -no_splash scripts/check_floorplan.tcl
+
+early-slice: slice-place
+	signoff run signoff/qru_slice.toml --early $(SLICE_RESULTS)/3_place.odb --out build/signoff/early/qru_slice
+
+# qru_top
+top-synth:
+	$(TOP_FLOW) synth
+
+top-place:
+	$(TOP_FLOW) place
+
+top:
+	$(TOP_FLOW) finish
+
+early-top: top-synth
+	signoff run signoff/qru_top.toml --early $(TOP_RESULTS)/1_2_yosys.v --out build/signoff/early/qru_top
+
+ci:
+	bash scripts/ci.sh
+
+clean:
+	rm -rf build/*

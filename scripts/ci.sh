@@ -1,0 +1,40 @@
+#!/usr/bin/env bash
+set -u
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=""
+
+step() {
+  local name=$1
+  shift
+  echo "ci: $name: $*"
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "ci: $name passed"
+  else
+    failed=$((failed + 1))
+    failures="$failures $name"
+    echo "ci: $name FAILED"
+  fi
+}
+
+# specification, model and bench
+step model make -s model-check
+step bench-qru_top signoff run signoff/qru_top.toml --only lock,design,bench,mutants --out build/signoff/ci/qru_top
+step bench-qru_slice signoff run signoff/qru_slice.toml --only lock,design,bench --out build/signoff/ci/qru_slice
+
+# qru_slice through placement
+step slice-place make -s slice-place
+step placed-qru_slice make -s check-placed
+step floorplan-qru_slice make -s check-floorplan
+step early-qru_slice signoff run signoff/qru_slice.toml --early build/qru_slice/results/3_place.odb --out build/signoff/ci/early-qru_slice
+
+# qru_top from its synthesized netlist
+step top-synth make -s top-synth
+step early-qru_top signoff run signoff/qru_top.toml --early build/qru_top/results/1_2_yosys.v --out build/signoff/ci/early-qru_top
+
+[ -z "$failures" ] || echo "ci: failed:$failures"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]

@@ -56,3 +56,8 @@ ci:
 
 clean:
 	rm -rf build/*
+
+# layout picture of a database: make picture ODB=build/qru_slice/results/3_place.odb PNG=runs/img/NAME.png
+picture:
+	ODB=$(ODB) DUMP=build/picture.boxes openroad -exit -no_init -no_splash scripts/layout_dump.tcl
+	$${PYTHON_EXE:-python3} scripts/layout_picture.py build/picture.boxes $(PNG)

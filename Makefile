@@ -35,6 +35,20 @@ check-placed:
 check-floorplan:
 	openroad -exit -no_splash scripts/check_floorplan.tcl
 
+# abstract and timing views for the top, one corner a session so that each view keeps its own delays
+SLICE_ABSTRACT_SOURCE ?= 5_1_grt
+SLICE_VIEWS := build/qru_slice/views
+
+slice-views:
+	mkdir -p $(SLICE_VIEWS)
+	for corner in slow fast; do \
+	  $(SLICE_FLOW) ABSTRACT_SOURCE=$(SLICE_ABSTRACT_SOURCE) CORNERS=$$corner do-generate_abstract || exit 1; \
+	  cp $(SLICE_RESULTS)/qru_slice_$$corner.lib $(SLICE_VIEWS)/ || exit 1; \
+	done
+	$(SLICE_FLOW) ABSTRACT_SOURCE=$(SLICE_ABSTRACT_SOURCE) CORNERS=typical \
+	  'TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' do-generate_abstract
+	cp $(SLICE_RESULTS)/qru_slice_typical.lib $(SLICE_RESULTS)/qru_slice.lef $(SLICE_VIEWS)/
+
 early-slice: slice-place
 	signoff run signoff/qru_slice.toml --early $(SLICE_RESULTS)/3_place.odb --out build/signoff/early/qru_slice
 

@@ -31,7 +31,8 @@ step placed-qru_slice make -s check-placed
 step floorplan-qru_slice make -s check-floorplan
 step early-qru_slice signoff run signoff/qru_slice.toml --early build/qru_slice/results/3_place.odb --out build/signoff/ci/early-qru_slice
 
-# qru_top from its synthesized netlist
+# qru_top from its synthesized netlist, with placed-stage views of the slice
+step slice-views make -s slice-views SLICE_ABSTRACT_SOURCE=3_place
 step top-synth make -s top-synth
 step early-qru_top signoff run signoff/qru_top.toml --early build/qru_top/results/1_2_yosys.v --out build/signoff/ci/early-qru_top
 

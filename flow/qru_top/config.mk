@@ -1,0 +1,79 @@
+export DESIGN_NAME = qru_top
+export DESIGN_NICKNAME = qru_top
+export PLATFORM = asap7
+
+PROJECT_DIR := $(abspath $(dir $(DESIGN_CONFIG))/../..)
+TOP_FLOW_DIR := $(PROJECT_DIR)/flow/qru_top
+ASAP7_DIR := $(FLOW_HOME)/platforms/asap7
+
+# results, logs and reports straight under build/qru_top
+export WORK_HOME ?= $(PROJECT_DIR)/build/qru_top
+override export RESULTS_DIR = $(WORK_HOME)/results
+override export LOG_DIR = $(WORK_HOME)/logs
+override export REPORTS_DIR = $(WORK_HOME)/reports
+override export OBJECTS_DIR = $(WORK_HOME)/objects
+export NUM_CORES = 4
+
+# slice views, given on the command line while the slice has none of its own
+SLICE_VIEWS ?= $(PROJECT_DIR)/build/qru_slice/views
+SLICE_LEF = $(SLICE_VIEWS)/qru_slice.lef
+
+# sources; the slice enters as its Liberty cell, because slang's blackbox import of its RTL fails on the
+# generate loops
+export VERILOG_FILES ?= $(filter-out %/qru_slice.sv,$(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv)))
+export SDC_FILE = $(PROJECT_DIR)/constraints/qru_top.func.sdc
+
+# synthesis
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 0
+export CORNER = WC
+export ASAP7_USE_VT = RVT LVT
+export ABC_CLOCK_PERIOD_IN_PS = 1176
+
+# the stock adder map ripples the backsub products (850 ps short before placement), abc's own mapping does not
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+
+# the platform assigns DONT_USE_CELLS after this file; DFFHQx4 has no scan twin
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+# macros
+SRAM_LEFS = $(ASAP7_DIR)/lef/fakeram_256x128.lef $(ASAP7_DIR)/lef/fakeram7_128x64.lef
+SRAM_LIBS = $(ASAP7_DIR)/lib/NLDM/fakeram_256x128.lib $(ASAP7_DIR)/lib/NLDM/fakeram7_128x64.lib
+export ADDITIONAL_LEFS = $(SRAM_LEFS) $(SLICE_LEF)
+export ADDITIONAL_LIBS = $(SRAM_LIBS) $(SLICE_VIEWS)/qru_slice_slow.lib
+
+# timing corners
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS) $(SLICE_VIEWS)/qru_slice_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS) $(SLICE_VIEWS)/qru_slice_fast.lib
+
+# floorplan: two slice widths and the band wide, two slice heights and the seam tall
+# the band and seam hold about 5,000 um2 of cells beside three srams, and 60 um fills 47% of the rows after
+# placement, which leaves room for the tree, hold buffers and scan
+BAND_WIDTH = 60
+SEAM_HEIGHT = 12
+CORE_MARGIN = 1.08
+SLICE_SIZE := $(shell awk '$$1 == "SIZE" { print $$2, $$4; exit }' $(SLICE_LEF) 2>/dev/null)
+CORE_WIDTH := $(shell echo $(SLICE_SIZE) | awk '{ printf "%.3f", 2 * $$1 + $(BAND_WIDTH) }')
+CORE_HEIGHT := $(shell echo $(SLICE_SIZE) | awk '{ printf "%.3f", 2 * $$2 + $(SEAM_HEIGHT) }')
+export CORE_AREA = $(CORE_MARGIN) $(CORE_MARGIN) $(shell echo $(CORE_WIDTH) $(CORE_HEIGHT) | awk '{ printf "%.3f %.3f", $$1 + $(CORE_MARGIN), $$2 + $(CORE_MARGIN) }')
+export DIE_AREA = 0 0 $(shell echo $(CORE_WIDTH) $(CORE_HEIGHT) | awk '{ printf "%.3f %.3f", $$1 + 2 * $(CORE_MARGIN), $$2 + 2 * $(CORE_MARGIN) }')
+export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/macro_place.tcl
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export IO_CONSTRAINTS = $(TOP_FLOW_DIR)/pins.tcl
+export IO_PLACER_H = M4 M6
+export IO_PLACER_V = M5
+export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
+
+# placement
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export TNS_END_PERCENT = 100
+export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/place.tcl
+
+# routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7

@@ -1,0 +1,7 @@
+# setup repair on the placed cells, since hold waits for the clock tree
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100
+detailed_placement
+check_placement
+estimate_parasitics -placement
+report_worst_slack -max

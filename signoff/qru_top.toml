@@ -34,3 +34,19 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "preset_n"]
+modes = ["func"]
+reason = "asynchronous resets, each released through its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_bridge.request", "u_core_registers.acknowledge", "u_core_registers.irq_level", "u_reset_stretch.reset_n"]
+reason = "four-phase request and acknowledge, the interrupt level and the core's running state, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_bridge.request_index", "u_apb_bridge.request_write", "u_apb_bridge.request_data", "u_core_registers.response_data"]
+reason = "held stable while the request or acknowledge is up, read only behind its synchronized edge"

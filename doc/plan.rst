@@ -359,6 +359,103 @@ above the estimate, because the factor unit (three shared multipliers and its pi
 the word select and merge logic of three SRAMs are larger than the estimate allowed. The top level is about 33,000
 cells against the 16,000 estimated, most of it back-substitution.
 
+Floorplan
+---------
+
+qru_slice
+~~~~~~~~~
+
+The slice is drawn as slice 0 (R0), with its port edge to the east. SRAM A stands at the west edge with its M4 pins
+facing east (MY). The lane, the factor unit, the input queue and the word select and merge of A and B fill the lane
+region between A and B. B (R0) and C (MY) stand back to back with a plain channel of 2.16 um. C's word logic, the
+ring ports and the read port fill the port region east of C. Every signal pin is on the east edge. The SRAMs are
+never rotated by 90 degrees, because their pins are on M4. The slice routes signals on M2 to M5 and carries its grid
+on M1 and M2 rails with M5 straps that reach the SRAMs' M4 supply pins.
+
+The SRAMs are 84 um tall and span most of the slice, with M4 blocked over them and M5 vertical, so every signal
+between the lane region and the port region passes in the strips above and below the macros. 393 nets cross B and
+C, about twice the 200 first planned. One 11 um strip above the SRAMs did not route. The SRAMs are therefore centred
+between two strips of about 8.1 um, about 550 horizontal tracks on M2 and M4 after the router's derating, and soft
+blockages keep logic out of both strips over every SRAM and the channel.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Quantity
+     - Value
+   * - Cells at the floorplan, with scan flops (two multipliers)
+     - 5,562 um2
+   * - Free area at 46% starting utilization
+     - 12,091 um2
+   * - SRAMs with their row halos of 1.08 um
+     - 4,880 um2
+   * - Core height (84 um SRAM and two strips)
+     - 100.17 um
+   * - Core width, (12,091 + 4,880) / 100.17
+     - 169.40 um
+   * - Lane region, A to B
+     - 97.08 um
+   * - Channel, B to C
+     - 2.16 um
+   * - Port region, C to the east edge
+     - 20.00 um
+   * - Die
+     - 171.56 x 104.49 um
+
+qru_top
+~~~~~~~
+
+The slices sit in the corners, slice 0 north-west (R0), 1 north-east (MY), 2 south-east (R180) and 3 south-west
+(MX), so that the ring runs clockwise and every port edge faces the central band. The band holds both row buffers,
+north and south, and the increments SRAM between them near the east seam beside ``row_output``. A seam of 12 um
+joins the west and east ports to the band. The band was planned at 50 um, but the top's logic is 2.4 to 3 times its
+estimate and did not legalize there, so it is 60 um wide.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Quantity
+     - Value
+   * - Die width, two slices, the band and two core margins of 1.08 um
+     - 2 x 171.56 + 60 + 2.16 = 405.28 um
+   * - Die height, two slices, the seam and two margins
+     - 2 x 104.49 + 12 + 2.16 = 223.14 um
+   * - Aspect ratio
+     - 1.82
+
+Row input pins are on the west edge, row output pins on the east edge, APB, ``irq_done``, the clocks and the resets
+on the north edge, and scan on the south edge. The top routes on M2 to M7 and crosses the slices on M6 and M7. Its
+grid has M1 and M2 rails and M5 straps in the band and seam, and a mesh of M8 (18 um pitch, so that a strap of each
+net crosses the 21.6 um increments SRAM) and M9 (25 um pitch), with via stacks down to the slices' M5 straps.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+The static IR drop limit of 3% per rail is shared 1.0% to the slice and 2.0% to the top, because the drop in the top's
+mesh and the drop inside a slice add. The supplies are fed at bumps 50 um apart for each rail. The SRAMs are counted
+at 3.0 mW for each 256x128 and 1.2 mW for the 128x64.
+
+Port budgets
+~~~~~~~~~~~~
+
+Every slice port except ``clk``, ``clk_en`` and ``rst_n`` is registered inside the slice, and every top path between
+two slices has one register in the band. The slice SDC gives the outside 60% of the period on its registered inputs
+and outputs, so the top keeps more than half of every such path. ``rst_n``, ``scan_en`` and ``test_mode`` fan out
+inside the slice and get 50%. ``clk_en`` gets 40%, less than half, because it meets the root clock gate, which sees
+the clock before the tree's insertion delay while the registers see it after. At 50% the gate's enable failed by
+149 ps with an ICGx1 at the port edge (run S5).
+
+Room for the late changes
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first late change rounds the lane's two sums half to even in the lane's output stage. After the slice's clock
+tree (run S4, four multipliers) that stage had 217 ps and 364 ps of setup slack, but the lane's overflow flop had
+138 ps, below the 175 ps kept for the change, and the low sum bits that rounding needs are removed by synthesis in
+the base design. The second late change adds about 40 gates and two flops next to ``backsub`` and ``apb_regs``,
+where the band's rows are about half full after placement.
+
 Clocks, resets and modes
 ------------------------
 

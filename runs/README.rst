@@ -1,0 +1,150 @@
+Runs
+====
+
+Every run that decided something is listed here. Slack is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and
+35 ps setup uncertainty, hold at the fast corner with 8 ps. Area is standard-cell area without taps. A dash means
+the run did not reach that figure. No run has been detail-routed yet, so no DRC count exists.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 10 26 10 10 10 10 10 8
+
+   * - Run
+     - Level
+     - Stage reached, RTL
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - Area (um2)
+     - Record
+   * - S1
+     - slice
+     - synthesis, four multipliers
+     - \-
+     - \-
+     - \-
+     - \-
+     - 5,755
+     - `first pass <qru_slice_first_pass.rst>`_
+   * - S2
+     - slice
+     - global route, four multipliers
+     - -12.5
+     - -22.3
+     - +10.0
+     - 11,515 edges
+     - 6,165
+     - `first pass <qru_slice_first_pass.rst>`_
+   * - S3
+     - slice
+     - global route, four multipliers
+     - +2.5
+     - 0
+     - +10.0
+     - 0
+     - 6,179
+     - `first pass <qru_slice_first_pass.rst>`_
+   * - S4
+     - slice
+     - global route, four multipliers
+     - +0.1
+     - 0
+     - +10.0
+     - 47 edges
+     - \-
+     - `first pass <qru_slice_first_pass.rst>`_
+   * - S5
+     - slice
+     - global route, four multipliers
+     - -148.7
+     - -7,876
+     - +10.0
+     - 0
+     - 6,150
+     - `first pass <qru_slice_first_pass.rst>`_
+   * - S6
+     - slice
+     - global route, four multipliers
+     - +0.4
+     - 0
+     - +10.1
+     - 0
+     - 6,150
+     - `first pass <qru_slice_first_pass.rst>`_
+   * - S7
+     - slice
+     - global route, two multipliers
+     - +0.08
+     - 0
+     - +10.0
+     - 0
+     - 5,920
+     - `S7 <qru_slice_s7.rst>`_
+   * - T1
+     - top
+     - synthesis
+     - -849
+     - \-
+     - \-
+     - \-
+     - \-
+     - `first pass <qru_top_first_pass.rst>`_
+   * - T3
+     - top
+     - placement
+     - -10,885
+     - -2,153,000
+     - \-
+     - \-
+     - \-
+     - `first pass <qru_top_first_pass.rst>`_
+   * - T4
+     - top
+     - placement
+     - +12.6
+     - 0
+     - \-
+     - \-
+     - \-
+     - `first pass <qru_top_first_pass.rst>`_
+   * - T5
+     - top
+     - placement
+     - -1.1
+     - -1
+     - \-
+     - \-
+     - \-
+     - `first pass <qru_top_first_pass.rst>`_
+   * - T6
+     - top
+     - placement
+     - -59.9
+     - -2,270
+     - \-
+     - \-
+     - \-
+     - `first pass <qru_top_first_pass.rst>`_
+   * - T7
+     - top
+     - placement
+     - +3.1
+     - 0
+     - +7.1
+     - \-
+     - 5,161
+     - `first pass <qru_top_first_pass.rst>`_
+   * - T8
+     - top
+     - placement, S7's views
+     - T8_WNS
+     - T8_TNS
+     - T8_HOLD
+     - \-
+     - T8_AREA
+     - `T8 <qru_top_t8.rst>`_
+
+The bench runs B1 to B4 are recorded in `RTL against the bench <rtl_bench.rst>`_.
+
+``signoff.csv`` is written by ``signoff run --record`` once a whole run has been made.

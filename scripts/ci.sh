@@ -23,7 +23,7 @@ step() {
 # specification, model and bench
 step model make -s model-check
 step bench-qru_top signoff run signoff/qru_top.toml --only lock,design,bench,mutants --out build/signoff/ci/qru_top
-step bench-qru_slice signoff run signoff/qru_slice.toml --only lock,design,bench --out build/signoff/ci/qru_slice
+step bench-qru_slice signoff run signoff/qru_slice.toml --only lock,design,bench,mutants --out build/signoff/ci/qru_slice
 
 # qru_slice through placement
 step slice-place make -s slice-place

@@ -68,7 +68,9 @@ export IO_PLACER_V = M5
 export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
 
 # placement
-export PLACE_DENSITY = 0.60
+# with the slice views of run S7 the placer diverged (GPL-0305) at target densities of 0.60, 0.65 and 0.72,
+# with its overflow held near 0.78; at 0.50 it spreads the band's cells and converges
+export PLACE_DENSITY = 0.50
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT = 100

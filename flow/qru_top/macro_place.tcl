@@ -22,6 +22,10 @@ proc master_size {master_name} {
   return [list [expr {[$master getWidth] / double($dbu)}] [expr {[$master getHeight] / double($dbu)}]]
 }
 
+# place_macro moves a macro onto the nearest tracks, which can put one a few nm outside the core, so every
+# location is aimed this far inside the core's edges
+set inset 0.1
+
 # slices in the corners, port edges toward the band
 lassign [master_size qru_slice] slice_width slice_height
 set slices [macros_of qru_slice]
@@ -37,8 +41,8 @@ set corner_of {
 foreach name $slices {
   regexp {(\d+)\D*$} $name -> index
   lassign [dict get $corner_of $index] side level orientation
-  set x [expr {$side eq "left" ? $core_left : $core_right - $slice_width}]
-  set y [expr {$level eq "bottom" ? $core_bottom : $core_top - $slice_height}]
+  set x [expr {$side eq "left" ? $core_left + $inset : $core_right - $slice_width - $inset}]
+  set y [expr {$level eq "bottom" ? $core_bottom + $inset : $core_top - $slice_height - $inset}]
   place_macro -macro_name $name -location [list $x $y] -orientation $orientation
 }
 
@@ -51,8 +55,8 @@ set seam_top [expr {$core_top - $slice_height}]
 # row buffers with their pin edge on the band's centre line
 lassign [master_size fakeram_256x128] buffer_width buffer_height
 lassign [macros_of fakeram_256x128] north_buffer south_buffer
-place_macro -macro_name $north_buffer -location [list $band_centre [expr {$core_top - $buffer_height}]] -orientation R0
-place_macro -macro_name $south_buffer -location [list $band_centre $core_bottom] -orientation R0
+place_macro -macro_name $north_buffer -location [list $band_centre [expr {$core_top - $buffer_height - $inset}]] -orientation R0
+place_macro -macro_name $south_buffer -location [list $band_centre [expr {$core_bottom + $inset}]] -orientation R0
 
 # increments sram between them at the seam, pins facing east toward row_output
 lassign [master_size fakeram7_128x64] increments_width increments_height

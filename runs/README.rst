@@ -137,13 +137,22 @@ the run did not reach that figure. No run has been detail-routed yet, so no DRC 
      - `first pass <qru_top_first_pass.rst>`_
    * - T8
      - top
-     - placement, S7's views
-     - T8_WNS
-     - T8_TNS
-     - T8_HOLD
+     - placement, S7's views, density 0.50
+     - +3.4
+     - 0
      - \-
-     - T8_AREA
-     - `T8 <qru_top_t8.rst>`_
+     - \-
+     - 5,059
+     - `T8 and T9 <qru_top_t8.rst>`_
+   * - T9
+     - top
+     - placement, macros inside the core
+     - +14.3
+     - 0
+     - \-
+     - \-
+     - 5,054
+     - `T8 and T9 <qru_top_t8.rst>`_
 
 The bench runs B1 to B4 are recorded in `RTL against the bench <rtl_bench.rst>`_.
 

@@ -25,7 +25,7 @@ Figures come from the runs named, on the commit given in the last column. None o
 | `qru_slice` starting utilization | 46% | 45.7% | S7 | 743b3bf |
 | `qru_slice` plain channel between B and C | at most 12 um | 2.18 um | S7 | 743b3bf |
 | `qru_slice` SLVT share | at most 25% | 0.32% | S7 | 743b3bf |
-| `qru_slice` cells at synthesis | 25,000 estimated, 50,000 ceiling | 41,805 (38,315 logic cells) | S7 | 743b3bf |
+| `qru_slice` cells at synthesis | 25,000 estimated, 50,000 ceiling | 41,842 (38,356 logic cells) | S7 | 743b3bf |
 | `qru_top` setup at SS after placement | within 59 ps of the period | WNS +14.3 ps, TNS 0 | T9 | 1b2b71a |
 | `qru_top` cells at synthesis | 16,000 estimated, 32,000 planned | 41,358 (37,493 logic cells) | T9 | 1b2b71a |
 | `qru_top` SLVT share | at most 25% | 0% | T9 | 1b2b71a |

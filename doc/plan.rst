@@ -356,8 +356,8 @@ hierarchy kept). Logic cells are all cells but buffers and ties.
 Two multipliers come nearer the 25,000 cells planned for a slice, so ``LANE_MULTIPLIERS`` is 2. The UPDATE of six dense
 rows then takes 25,534 cycles, within the 28,000 that the requirements accept at half rate. Both widths stay far
 above the estimate, because the factor unit (three shared multipliers and its pipeline), the 24-entry input queue and
-the word select and merge logic of three SRAMs are larger than the estimate allowed. The top level is about 33,000
-cells against the 16,000 estimated, most of it back-substitution.
+the word select and merge logic of three SRAMs are larger than the estimate allowed. The top level synthesizes to
+37,493 logic cells (41,358 in all, run T9) against the 16,000 estimated, most of it back-substitution.
 
 Floorplan
 ---------

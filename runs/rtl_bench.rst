@@ -45,8 +45,8 @@ before C and S are written, and a returned credit counts in the cycle it arrives
    * - With both
      - 13,332
 
-``LANE_MULTIPLIERS`` was then set to 2 by the cell count of the first synthesis (the plan's section Size and lane
-width), and the UPDATE takes 25,534 cycles, against the 28,000 accepted at half rate. SOLVE takes 4,299.
+``LANE_MULTIPLIERS`` was then set to 2 by the cell count of the first synthesis, 38,315 logic cells against
+42,449 with four, the nearer to the 25,000 planned (the plan's section Size and lane width), and the UPDATE takes 25,534 cycles, against the 28,000 accepted at half rate. SOLVE takes 4,299.
 
 B3: the mutation check's reference run fails
 --------------------------------------------

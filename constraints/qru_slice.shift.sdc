@@ -23,7 +23,13 @@ set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 
 # port electrical
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# the timing views are written with an ideal clock port, because the model counts the clock's driver into every arc
+if {[info exists ::ideal_clock_port] && $::ideal_clock_port} {
+  set driven_inputs [all_inputs -no_clocks]
+} else {
+  set driven_inputs [all_inputs]
+}
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $driven_inputs
 set_load 5 [all_inputs]
 set_load 5 [all_outputs]
 set_max_transition 200 [current_design]

@@ -49,6 +49,41 @@ proc union_area {boxes} {
   return $area
 }
 
+proc output_of {inst pin} {
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    return ""
+  }
+  return [$iterm getNet]
+}
+
+# the next scan flop or the chain's own scan_out port on a net, through repair buffers
+proc chain_load {net port depth} {
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getName] eq $port} {
+      return port
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal] && [[$iterm getMTerm] getName] eq "SI"} {
+      return [$iterm getInst]
+    }
+  }
+  if {$depth == 0} {
+    return ""
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isOutputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+      set found [chain_load [output_of $inst Y] $port [expr {$depth - 1}]]
+      if {$found ne ""} {
+        return $found
+      }
+    }
+  }
+  return ""
+}
+
 proc is_standard_cell {master} {
   return [expr {![$master isBlock] && ![$master isFiller] && ![$master isEndCap] && [$master getType] ne "CORE_WELLTAP"}]
 }
@@ -276,6 +311,39 @@ if {[catch {
   set dont_use [setting DONT_USE_CELLS]
   set scan_ok [expr {$flops > 0 && ![llength $plain] && [string match *DFFHQx4* $dont_use]}]
   report scan $scan_ok "$flops flops, [llength $plain] without scan [join [lrange $plain 0 2] {, }]"
+
+  # chains from scan_in to scan_out through every scan flop once, across repair buffers
+  set chain_ok 1
+  set chain_notes {}
+  set visited [dict create]
+  foreach entry [setting SCAN_CHAINS] {
+    lassign [split $entry :] clock first count
+    for {set index $first} {$index < $first + $count} {incr index} {
+      set net [[$block findBTerm "scan_in\[$index\]"] getNet]
+      set length 0
+      set end ""
+      while {$length <= $flops} {
+        set found [chain_load $net "scan_out\[$index\]" 4]
+        if {$found eq "" || $found eq "port"} {
+          set end $found
+          break
+        }
+        dict incr visited [$found getName]
+        incr length
+        set net [output_of $found QN]
+        if {$net eq ""} break
+      }
+      if {$end ne "port"} {
+        set chain_ok 0
+      }
+      lappend chain_notes "$index: $length flops[expr {$end ne {port} ? { and no scan_out} : {}}]"
+    }
+  }
+  set twice [llength [lsearch -all -inline -not [dict values $visited] 1]]
+  if {[dict size $visited] != $flops || $twice} {
+    set chain_ok 0
+  }
+  report chains $chain_ok "[dict size $visited] of $flops flops on chains, $twice twice; [join $chain_notes {, }]"
 } message]} {
   puts "check          FAIL  $message"
   exit 1

@@ -13,13 +13,13 @@ override export LOG_DIR = $(WORK_HOME)/logs
 override export REPORTS_DIR = $(WORK_HOME)/reports
 override export OBJECTS_DIR = $(WORK_HOME)/objects
 
-export NUM_CORES = 6
+export NUM_CORES = 8
 
 # sources
 SLICE_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PROJECT_DIR)/designs/qru_slice.json)
 export VERILOG_FILES ?= $(addprefix $(PROJECT_DIR)/,$(SLICE_FILES))
 export SDC_FILE ?= $(PROJECT_DIR)/constraints/qru_slice.func.sdc
-export FLOW_SDC_FILES := $(SDC_FILE)
+export FLOW_SDC_FILES := $(SDC_FILE) $(COMMON_DIR)/scan_free.sdc
 export SYNTH_HDL_FRONTEND = slang
 
 RAM_NAME = fakeram_256x128
@@ -44,6 +44,7 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(subst PLACEHOLDER,SL,$(WC_NLDM_LIB_FILES_T)) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(subst PLACEHOLDER,SL,$(BC_NLDM_LIB_FILES_T)) $(ADDITIONAL_LIBS)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(subst PLACEHOLDER,SL,$(TC_NLDM_LIB_FILES_T)) $(ADDITIONAL_LIBS)
 export LAYER_PARASITICS_FILE = $(COMMON_DIR)/set_rc.tcl
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 10
@@ -65,10 +66,13 @@ export IO_PLACER_V = M5
 
 # placement
 export PLACE_DENSITY = 0.58
+export SCAN_CHAINS = clk:0:4
+export POST_GLOBAL_PLACE_TCL = $(COMMON_DIR)/scan_stitch.tcl
 export PRE_RESIZE_TCL = $(COMMON_DIR)/scan_enable_tree.tcl
 export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/place_repair.tcl
 
 # clock tree, with the SDC read again in the hook once latencies exist
+export PRE_CTS_TCL = $(COMMON_DIR)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(COMMON_DIR)/post_cts.tcl
 

@@ -4,6 +4,7 @@ export PLATFORM = asap7
 
 PROJECT_DIR := $(abspath $(dir $(DESIGN_CONFIG))/../..)
 TOP_FLOW_DIR := $(PROJECT_DIR)/flow/qru_top
+COMMON_DIR := $(PROJECT_DIR)/flow/scripts
 ASAP7_DIR := $(FLOW_HOME)/platforms/asap7
 
 # results, logs and reports straight under build/qru_top
@@ -17,11 +18,13 @@ export NUM_CORES = 4
 # slice views, given on the command line while the slice has none of its own
 SLICE_VIEWS ?= $(PROJECT_DIR)/build/qru_slice/views
 SLICE_LEF = $(SLICE_VIEWS)/qru_slice.lef
+SLICE_GDS ?= $(PROJECT_DIR)/build/qru_slice/results/6_final.gds
 
 # sources; the slice enters as its Liberty cell, because slang's blackbox import of its RTL fails on the
 # generate loops
 export VERILOG_FILES ?= $(filter-out %/qru_slice.sv,$(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv)))
 export SDC_FILE = $(PROJECT_DIR)/constraints/qru_top.func.sdc
+export FLOW_SDC_FILES = $(SDC_FILE) $(COMMON_DIR)/scan_free.sdc
 
 # synthesis
 export SYNTH_HDL_FRONTEND = slang
@@ -47,6 +50,7 @@ export ADDITIONAL_LIBS = $(SRAM_LIBS) $(SLICE_VIEWS)/qru_slice_slow.lib
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS) $(SLICE_VIEWS)/qru_slice_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS) $(SLICE_VIEWS)/qru_slice_fast.lib
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(SRAM_LIBS) $(SLICE_VIEWS)/qru_slice_typical.lib
 
 # floorplan: two slice widths and the band wide, two slice heights and the seam tall
 # the band and seam hold about 5,000 um2 of cells beside three srams, and 60 um fills 47% of the rows after
@@ -65,6 +69,7 @@ export MACRO_ROWS_HALO_Y = 2
 export IO_CONSTRAINTS = $(TOP_FLOW_DIR)/pins.tcl
 export IO_PLACER_H = M4 M6
 export IO_PLACER_V = M5
+export POST_FLOORPLAN_TCL = $(COMMON_DIR)/scan_replace.tcl
 export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
 
 # placement
@@ -74,8 +79,22 @@ export PLACE_DENSITY = 0.50
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT = 100
+export SCAN_CHAINS = clk:16:4 pclk:20:1
+export POST_GLOBAL_PLACE_TCL = $(COMMON_DIR)/scan_stitch.tcl
+export PRE_RESIZE_TCL = $(COMMON_DIR)/scan_enable_tree.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/place.tcl
+
+# clock tree, with the SDC read again in the hook once latencies exist
+export LAYER_PARASITICS_FILE = $(COMMON_DIR)/set_rc.tcl
+export PRE_CTS_TCL = $(COMMON_DIR)/pre_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(COMMON_DIR)/post_cts.tcl
 
 # routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export MIN_CLK_ROUTING_LAYER = M4
+
+# finishing: the slice's own layout is merged, and M8 and M9 get the resistance the platform leaves out
+export ADDITIONAL_GDS = $(SLICE_GDS)
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/final_report.tcl

@@ -1,3 +1,5 @@
+source [file join [file dirname [info script]] sram_clock_attach.tcl]
+
 # port budgets count from the built tree, so the SDC is read again
 set ::clock_tree_built 1
 foreach sdc $::env(FLOW_SDC_FILES) {

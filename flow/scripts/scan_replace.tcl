@@ -24,6 +24,10 @@ foreach inst [$block getInsts] {
   if {[$master isBlock] || ![$master isSequential]} continue
   set name [$master getName]
   if {[regexp {^(ICG|SDFH)} $name]} continue
+
+  # the reset synchronizers keep their asynchronous flops and stay out of the chains, since test_mode holds them released
+  if {[regexp {^DFFASRHQN} $name]} continue
+
   if {![regexp {^DFFHQNx([123])_ASAP7_75t_(L|R|SL)$} $name -> drive flavor]} {
     utl::error FLW 601 "[$inst getName] is a $name, which has no scan twin"
   }
@@ -51,3 +55,7 @@ foreach inst [$block getInsts] {
   incr replaced
 }
 puts "scan_replace: $replaced flops swapped to SDFH"
+
+# exceptions that named the replaced flops lost their pins with them, so the constraints are read again
+sta::clear_sta
+read_sdc $::env(RESULTS_DIR)/1_synth.sdc

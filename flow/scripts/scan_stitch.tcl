@@ -1,0 +1,151 @@
+# chains by location on the placed flops: SCAN_CHAINS lists clock:first_port:count, one entry a clock domain
+set block [ord::get_db_block]
+
+proc clock_source {net} {
+  for {set depth 0} {$depth < 16} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set input [$inst findITerm CLK]
+    if {$input eq "NULL"} {
+      set input [$inst findITerm A]
+    }
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+proc output_net {inst pin} {
+  set block [ord::get_db_block]
+  set iterm [$inst findITerm $pin]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "[$inst getName].scan_$pin"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+proc port_net {name} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    utl::error FLW 611 "scan port $name does not exist"
+  }
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+    $bterm connect $net
+  }
+  return $net
+}
+
+# scan flops by clock port
+set domains [dict create]
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  set clock [clock_source [[$inst findITerm CLK] getNet]]
+  if {$clock eq ""} {
+    utl::error FLW 612 "no clock port found for [$inst getName]"
+  }
+  dict lappend domains $clock $inst
+}
+
+# rows 5.4 um tall, alternate rows run east and west, so each chain is a band of neighbours
+set dbu [$block getDbUnitsPerMicron]
+set band [expr {5.4 * $dbu}]
+set chain_file [open $::env(RESULTS_DIR)/scan_chains.txt w]
+
+foreach entry $::env(SCAN_CHAINS) {
+  lassign [split $entry :] clock first count
+  if {![dict exists $domains $clock]} {
+    utl::error FLW 613 "no scan flops on clock $clock"
+  }
+
+  set keyed {}
+  foreach inst [dict get $domains $clock] {
+    lassign [$inst getLocation] x y
+    set row [expr {int($y / $band)}]
+    set key [expr {$row % 2 ? -$x : $x}]
+    lappend keyed [list $row $key $inst]
+  }
+  set ordered {}
+  foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+    lappend ordered [lindex $item 2]
+  }
+
+  # a synchronizer's first stage is followed by its own second stage, so the chain adds no path out of it
+  foreach inst $ordered {
+    if {[regexp {^(.*_sync)\.stage\$} [$inst getName] -> prefix]} {
+      foreach candidate $ordered {
+        if {[regexp "^[string map {. \\.} $prefix]\\.q\\$" [$candidate getName]]} {
+          set second $candidate
+        }
+      }
+      if {![info exists second]} {
+        utl::error FLW 614 "no second stage found for [$inst getName]"
+      }
+      set ordered [lsearch -all -inline -not -exact $ordered $second]
+      set position [lsearch -exact $ordered $inst]
+      set ordered [linsert $ordered [expr {$position + 1}] $second]
+      unset second
+    }
+  }
+
+  set total [llength $ordered]
+  for {set chain 0} {$chain < $count} {incr chain} {
+    set index [expr {$first + $chain}]
+    set start [expr {$chain * $total / $count}]
+    set end [expr {($chain + 1) * $total / $count - 1}]
+    set members [lrange $ordered $start $end]
+
+    # a segment never ends inside a synchronizer pair
+    set last [lindex $members end]
+    if {[regexp {_sync\.stage\$} [$last getName]]} {
+      utl::error FLW 615 "chain $index ends on the synchronizer stage [$last getName]"
+    }
+
+    set previous [port_net "scan_in\[$index\]"]
+    foreach inst $members {
+      set scan_input [$inst findITerm SI]
+      $scan_input disconnect
+      $scan_input connect $previous
+      set previous [output_net $inst QN]
+    }
+
+    # the port's tie from synthesis is replaced by the chain's last flop
+    set out_port [$block findBTerm "scan_out\[$index\]"]
+    set old_net [$out_port getNet]
+    if {$old_net ne "NULL"} {
+      $out_port disconnect
+      set loads [$old_net getITerms]
+      if {[llength [$old_net getBTerms]] == 0 && [llength $loads] == 1} {
+        set tie [[lindex $loads 0] getInst]
+        if {[string match TIE* [[$tie getMaster] getName]]} {
+          odb::dbInst_destroy $tie
+          odb::dbNet_destroy $old_net
+        }
+      }
+    }
+    $out_port connect $previous
+
+    puts $chain_file "scan_in\[$index\] scan_out\[$index\] $clock [llength $members]"
+    puts "scan_stitch: chain $index on $clock, [llength $members] flops"
+  }
+}
+close $chain_file

@@ -36,3 +36,12 @@ set_input_delay {*}$tester -max 4000 $data_inputs
 set_input_delay {*}$tester -min 0 $data_inputs
 set_output_delay {*}$tester -max 4000 [all_outputs]
 set_output_delay {*}$tester -min 0 [all_outputs]
+
+# the clock crossings of the functional mode join one clock here, where every flop loads its scan input and the
+# synchronizers' data inputs carry nothing, so their hold against the two trees' skew is not checked
+set crossing_inputs [get_pins {u_request_sync.stage*/D u_apb_bridge.u_acknowledge_sync.stage*/D
+  u_apb_bridge.u_irq_sync.stage*/D u_apb_bridge.u_core_running_sync.stage*/D}]
+set_false_path -hold -to $crossing_inputs
+set held_registers [get_cells {u_apb_bridge.request_index* u_apb_bridge.request_write* u_apb_bridge.request_data*
+  u_core_registers.response_data*}]
+set_false_path -hold -from $held_registers

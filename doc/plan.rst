@@ -476,3 +476,44 @@ the core-reset status into ``pclk`` and the two resets. Each is bounded by ``set
 Every slice has one clock gate at its root, enabled by ``clk_en``. Every top unit has its own root gate. The scheduler
 raises a slice's enable one cycle before its first beat and keeps it high until every link credit has returned, then
 for 32 more cycles.
+
+Scan
+~~~~
+
+Every flop is a scan flop (SDFH), except the four asynchronous flops of the two reset synchronizers, which
+``test_mode`` holds released and which stay out of the chains. Synthesis maps plain flops, and the floorplan step
+rebuilds each one as the SDFH of the same drive and threshold. After global placement the chains are stitched by
+location: the flops of one clock are ordered in bands of 5.4 um rows, alternate bands running east and west, and the
+order is cut into chains of equal length.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 20 30
+
+   * - Level
+     - Chains
+     - Clock
+     - Flops per chain
+   * - ``qru_slice``
+     - ``scan_in[3:0]`` to ``scan_out[3:0]``
+     - ``clk``
+     - 1,212 or 1,213
+   * - ``qru_top``
+     - 16 to 19
+     - ``clk``
+     - 1,398
+   * - ``qru_top``
+     - 20
+     - ``pclk``
+     - 42
+
+Top chains 0 to 15 enter slice ``k`` at ``scan_in[4k+3:4k]`` and leave it at ``scan_out[4k+3:4k]``, with no top flop
+on them. SDFH has only an inverted output, so each stage inverts the shifted bit. No chain mixes the two clocks. A
+synchronizer's first stage is always followed on its chain by its own second stage, so the chain adds no path out of
+the first stage.
+
+The flow repairs functional and shift paths in one pass, with ``scan_en`` free and ``test_mode`` held at 0. Both
+sign-off modes hold ``scan_en`` constant, so the flow gives it no timing path. In ``shift`` the two clock ports carry
+one clock, which joins the functional crossings. Every flop then loads its scan input, so the synchronizers' data
+inputs and the held APB registers carry no data there, and their hold against the skew of the two trees is not
+checked in that mode.

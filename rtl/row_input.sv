@@ -85,8 +85,7 @@ module row_input (
   logic [4:0]  complete_slot;
   logic [6:0]  complete_start;
 
-  assign unit_enable = reset_active | row_in_valid | (skid_count != 2'd0) | stage_valid | clear_rows | take | free_valid
-                     | refresh;
+  assign unit_enable = reset_active | (skid_count != 2'd0) | stage_valid | clear_rows | take | free_valid | refresh;
 
   clock_gate u_clock_gate (
     .clk         (clk),
@@ -100,16 +99,16 @@ module row_input (
     if (!rst_n) begin
       refresh <= 1'b1;
     end else begin
-      refresh <= row_in_valid | (skid_count != 2'd0) | stage_valid | clear_rows | take | free_valid;
+      refresh <= (skid_count != 2'd0) | stage_valid | clear_rows | take | free_valid;
     end
   end
 
-  // skid buffer
+  // skid buffer on the free clock, because an enable taken from row_in_valid would reach the root gate after the clock
   assign row_in_ready = ready & reset_sync_n;
   assign push = row_in_valid & row_in_ready;
   assign skid_count_next = skid_count + {1'b0, push} - {1'b0, pop};
 
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge clk) begin
     if (!rst_n || clear_rows) begin
       skid_count <= 2'd0;
       ready <= 1'b0;
@@ -120,7 +119,7 @@ module row_input (
   end
 
   // the data registers load whether or not a beat is offered, so row_in_valid steers only the count
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge clk) begin
     if (pop && skid_count == 2'd2) begin
       skid_head <= skid_tail;
     end else if (pop || skid_count == 2'd0) begin
@@ -128,7 +127,7 @@ module row_input (
     end
   end
 
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge clk) begin
     if (skid_count != 2'd2) begin
       skid_tail <= row_in_data;
     end

@@ -228,7 +228,10 @@ Every slice port except ``clk``, ``clk_en`` and ``rst_n`` is registered inside t
      - 1, 1, 4, 4
      - Scan
 
-Reads are issued only while no ring command runs in the slice.
+Reads are issued only while no ring command runs in the slice. ``clk_en`` must be high while ``rst_n`` is low,
+because every slice flop resets synchronously behind the root gate, and the top drives it high from the stretched
+reset. A slice held in reset with ``clk_en`` low keeps unknown state (four-state reset check, run
+``slice-gate-closed``).
 
 Pass schedule
 ~~~~~~~~~~~~~

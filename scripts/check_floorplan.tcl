@@ -323,7 +323,7 @@ if {[catch {
       set length 0
       set end ""
       while {$length <= $flops} {
-        set found [chain_load $net "scan_out\[$index\]" 4]
+        set found [chain_load $net "scan_out\[$index\]" 16]
         if {$found eq "" || $found eq "port"} {
           set end $found
           break

@@ -2,28 +2,13 @@
 set -u
 cd "$(dirname "$0")/.."
 
-passed=0
-failed=0
-failures=""
-
-step() {
-  local name=$1
-  shift
-  echo "ci: $name: $*"
-  if "$@"; then
-    passed=$((passed + 1))
-    echo "ci: $name passed"
-  else
-    failed=$((failed + 1))
-    failures="$failures $name"
-    echo "ci: $name FAILED"
-  fi
-}
+run_name=ci
+source scripts/steps.sh
 
 # specification, model and bench
 step model make -s model-check
-step bench-qru_top signoff run signoff/qru_top.toml --only lock,design,bench,mutants --out build/signoff/ci/qru_top
-step bench-qru_slice signoff run signoff/qru_slice.toml --only lock,design,bench,mutants --out build/signoff/ci/qru_slice
+step bench-qru_top signoff run signoff/qru_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci/qru_top
+step bench-qru_slice signoff run signoff/qru_slice.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci/qru_slice
 
 # qru_slice through placement
 step slice-place make -s slice-place
@@ -32,10 +17,8 @@ step floorplan-qru_slice make -s check-floorplan
 step early-qru_slice signoff run signoff/qru_slice.toml --early build/qru_slice/results/3_place.odb --out build/signoff/ci/early-qru_slice
 
 # qru_top from its synthesized netlist, with placed-stage views of the slice
-step slice-views make -s slice-views SLICE_ABSTRACT_SOURCE=3_place
+step slice-views make -s slice-views SLICE_VIEW_STAGE=3_place
 step top-synth make -s top-synth
 step early-qru_top signoff run signoff/qru_top.toml --early build/qru_top/results/1_2_yosys.v --out build/signoff/ci/early-qru_top
 
-[ -z "$failures" ] || echo "ci: failed:$failures"
-echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+summary

@@ -17,6 +17,11 @@ sdc = ["constraints/qru_slice.shift.sdc"]
 [[macro]]
 name = "fakeram_256x128"
 
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the slice holds no asynchronous reset or test logic of its own; test_mode is kept so that every level has the same scan interface"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

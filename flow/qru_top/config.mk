@@ -13,7 +13,7 @@ override export RESULTS_DIR = $(WORK_HOME)/results
 override export LOG_DIR = $(WORK_HOME)/logs
 override export REPORTS_DIR = $(WORK_HOME)/reports
 override export OBJECTS_DIR = $(WORK_HOME)/objects
-export NUM_CORES = 4
+export NUM_CORES = 8
 
 # slice views, given on the command line while the slice has none of its own
 SLICE_VIEWS ?= $(PROJECT_DIR)/build/qru_slice/views

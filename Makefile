@@ -9,10 +9,12 @@ TOP_RESULTS := build/qru_top/results
 
 include model/model.mk
 
-.PHONY: all ci bench slice-synth slice-place slice slice-views top-synth top-place top views signoff \
+.PHONY: all ci bench slice-synth slice-place slice slice-views top-synth top-place top top-views handoff signoff \
 	check-placed check-floorplan early-slice early-top clean
 
-all: views
+all: handoff
+
+include scripts/sim_checks.mk scripts/timing_checks.mk scripts/power_checks.mk
 
 # testbench and specification lock on both levels
 bench:
@@ -36,18 +38,15 @@ check-floorplan:
 	openroad -exit -no_splash scripts/check_floorplan.tcl
 
 # abstract and timing views for the top, one corner a session so that each view keeps its own delays
-SLICE_ABSTRACT_SOURCE ?= 5_1_grt
+SLICE_VIEW_STAGE ?= 6_final
 SLICE_VIEWS := build/qru_slice/views
+SLICE_VIEW := $(SLICE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl VIEW_STAGE=$(SLICE_VIEW_STAGE) \
+	VIEWS_DIR=$(CURDIR)/$(SLICE_VIEWS)
 
 slice-views:
-	mkdir -p $(SLICE_VIEWS)
-	for corner in slow fast; do \
-	  $(SLICE_FLOW) ABSTRACT_SOURCE=$(SLICE_ABSTRACT_SOURCE) CORNERS=$$corner do-generate_abstract || exit 1; \
-	  cp $(SLICE_RESULTS)/qru_slice_$$corner.lib $(SLICE_VIEWS)/ || exit 1; \
-	done
-	$(SLICE_FLOW) ABSTRACT_SOURCE=$(SLICE_ABSTRACT_SOURCE) CORNERS=typical \
-	  'TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' do-generate_abstract
-	cp $(SLICE_RESULTS)/qru_slice_typical.lib $(SLICE_RESULTS)/qru_slice.lef $(SLICE_VIEWS)/
+	$(SLICE_VIEW) RUN_LOG_NAME_STEM=views_slow VIEW_CORNER=slow 'VIEW_LIB_FILES=$$(SLOW_LIB_FILES)'
+	$(SLICE_VIEW) RUN_LOG_NAME_STEM=views_fast VIEW_CORNER=fast 'VIEW_LIB_FILES=$$(FAST_LIB_FILES)'
+	$(SLICE_VIEW) RUN_LOG_NAME_STEM=views_typical VIEW_CORNER=typical 'VIEW_LIB_FILES=$$(TYPICAL_LIB_FILES)'
 
 early-slice: slice-place
 	signoff run signoff/qru_slice.toml --early $(SLICE_RESULTS)/3_place.odb --out build/signoff/early/qru_slice
@@ -62,11 +61,35 @@ top-place:
 top:
 	$(TOP_FLOW) finish
 
+TOP_VIEWS := build/qru_top/views
+TOP_VIEW := $(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl VIEW_STAGE=6_final VIEWS_DIR=$(CURDIR)/$(TOP_VIEWS)
+
+top-views:
+	$(TOP_VIEW) RUN_LOG_NAME_STEM=views_slow VIEW_CORNER=slow 'VIEW_LIB_FILES=$$(SLOW_LIB_FILES)'
+	$(TOP_VIEW) RUN_LOG_NAME_STEM=views_fast VIEW_CORNER=fast 'VIEW_LIB_FILES=$$(FAST_LIB_FILES)'
+	$(TOP_VIEW) RUN_LOG_NAME_STEM=views_typical VIEW_CORNER=typical 'VIEW_LIB_FILES=$$(TYPICAL_LIB_FILES)'
+
 early-top: top-synth
 	signoff run signoff/qru_top.toml --early $(TOP_RESULTS)/1_2_yosys.v --out build/signoff/early/qru_top
 
 ci:
 	bash scripts/ci.sh
+
+# every level from RTL to GDS, the sign-off command on each, and the project's own checks
+signoff:
+	bash scripts/signoff.sh
+
+# hand-off views of both levels: GDS, netlist, SPEF, SDC, LEF, Liberty and the final timing report
+HANDOFF := build/handoff
+
+handoff: slice slice-views top top-views
+	for level in qru_slice qru_top; do \
+	  mkdir -p $(HANDOFF)/$$level && \
+	  for stem in 6_final.gds 6_final.v 6_final.spef 6_final.sdc; do \
+	    cp build/$$level/results/$$stem $(HANDOFF)/$$level/$$level.$${stem#6_final.} || exit 1; \
+	  done && \
+	  cp build/$$level/views/* constraints/$$level.*.sdc build/$$level/reports/6_finish.rpt $(HANDOFF)/$$level/ || exit 1; \
+	done
 
 clean:
 	rm -rf build/*

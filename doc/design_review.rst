@@ -47,7 +47,9 @@ their ``+test`` argument.
      - serious
      - The synchronized reset is stretched on the ungated clock and holds every root gate open. Synchronizers sit on
        ungated clocks. ``row_in_ready`` and ``row_out_valid`` fall with the reset.
-     - ``test=gated_reset``, gate-level runs from random starts, the four-state reset check
+     - ``test=gated_reset``, the gate-level bench from random starts (sign-off ``gatesim``), the four-state reset
+       check (runs ``top-ready-low`` and ``top-ready-high`` pass; ``slice-gate-closed``, a slice held in reset with
+       ``clk_en`` low, fails and is listed, since only the top holds the gate open)
    * - R6
      - A core reset in pass 12 left R part-rotated while STATUS showed idle with no error, and a later SOLVE returned
        wrong increments.

@@ -520,3 +520,12 @@ sign-off modes hold ``scan_en`` constant, so the flow gives it no timing path. I
 one clock, which joins the functional crossings. Every flop then loads its scan input, so the synchronizers' data
 inputs and the held APB registers carry no data there, and their hold against the skew of the two trees is not
 checked in that mode.
+
+RTL freeze
+----------
+
+The RTL of both levels is frozen at commit a059d05. A later change to ``rtl/`` needs a reason from a report, a
+review or a failing test, named in its commit. The first such reason on record is the four-state reset run
+``slice-gate-closed``: a slice held in reset with ``clk_en`` low keeps unknown state, and its root gate would need
+``rst_n`` in its enable to reset on its own. The late changes are applied as patches in ``eco/`` to a copy of the
+frozen RTL, never to ``rtl/``.

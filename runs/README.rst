@@ -3,11 +3,11 @@ Runs
 
 Every run that decided something is listed here. Slack is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and
 35 ps setup uncertainty, hold at the fast corner with 8 ps. Area is standard-cell area without taps. A dash means
-the run did not reach that figure. No run has been detail-routed yet, so no DRC count exists.
+the run did not reach that figure. DRC is the detailed router's violation count at its last iteration.
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 10 26 10 10 10 10 10 8
+   :widths: 6 8 24 9 9 9 9 8 9 9
 
    * - Run
      - Level
@@ -16,11 +16,13 @@ the run did not reach that figure. No run has been detail-routed yet, so no DRC 
      - TNS (ps)
      - Hold (ps)
      - Overflow
+     - DRC
      - Area (um2)
      - Record
    * - S1
      - slice
      - synthesis, four multipliers
+     - \-
      - \-
      - \-
      - \-
@@ -34,6 +36,7 @@ the run did not reach that figure. No run has been detail-routed yet, so no DRC 
      - -22.3
      - +10.0
      - 11,515 edges
+     - \-
      - 6,165
      - `first pass <qru_slice_first_pass.rst>`_
    * - S3
@@ -43,6 +46,7 @@ the run did not reach that figure. No run has been detail-routed yet, so no DRC 
      - 0
      - +10.0
      - 0
+     - \-
      - 6,179
      - `first pass <qru_slice_first_pass.rst>`_
    * - S4
@@ -53,6 +57,7 @@ the run did not reach that figure. No run has been detail-routed yet, so no DRC 
      - +10.0
      - 47 edges
      - \-
+     - \-
      - `first pass <qru_slice_first_pass.rst>`_
    * - S5
      - slice
@@ -61,6 +66,7 @@ the run did not reach that figure. No run has been detail-routed yet, so no DRC 
      - -7,876
      - +10.0
      - 0
+     - \-
      - 6,150
      - `first pass <qru_slice_first_pass.rst>`_
    * - S6
@@ -70,6 +76,7 @@ the run did not reach that figure. No run has been detail-routed yet, so no DRC 
      - 0
      - +10.1
      - 0
+     - \-
      - 6,150
      - `first pass <qru_slice_first_pass.rst>`_
    * - S7
@@ -79,12 +86,24 @@ the run did not reach that figure. No run has been detail-routed yet, so no DRC 
      - 0
      - +10.0
      - 0
+     - \-
      - 5,920
      - `S7 <qru_slice_s7.rst>`_
+   * - S8
+     - slice
+     - GDS and sign-off, scan stitched
+     - +17.1
+     - 0
+     - -1.6
+     - 0
+     - 0
+     - 5,980
+     - `S8 <qru_slice_s8.rst>`_
    * - T1
      - top
      - synthesis
      - -849
+     - \-
      - \-
      - \-
      - \-
@@ -98,12 +117,14 @@ the run did not reach that figure. No run has been detail-routed yet, so no DRC 
      - \-
      - \-
      - \-
+     - \-
      - `first pass <qru_top_first_pass.rst>`_
    * - T4
      - top
      - placement
      - +12.6
      - 0
+     - \-
      - \-
      - \-
      - \-
@@ -116,12 +137,14 @@ the run did not reach that figure. No run has been detail-routed yet, so no DRC 
      - \-
      - \-
      - \-
+     - \-
      - `first pass <qru_top_first_pass.rst>`_
    * - T6
      - top
      - placement
      - -59.9
      - -2,270
+     - \-
      - \-
      - \-
      - \-
@@ -133,6 +156,7 @@ the run did not reach that figure. No run has been detail-routed yet, so no DRC 
      - 0
      - +7.1
      - \-
+     - \-
      - 5,161
      - `first pass <qru_top_first_pass.rst>`_
    * - T8
@@ -142,6 +166,7 @@ the run did not reach that figure. No run has been detail-routed yet, so no DRC 
      - 0
      - \-
      - \-
+     - \-
      - 5,059
      - `T8 and T9 <qru_top_t8.rst>`_
    * - T9
@@ -149,6 +174,7 @@ the run did not reach that figure. No run has been detail-routed yet, so no DRC 
      - placement, macros inside the core
      - +14.3
      - 0
+     - \-
      - \-
      - \-
      - 5,054

@@ -5,50 +5,59 @@ square-root information matrix of the active window (a 128-column upper-triangul
 folds new factor rows into it by Givens rotations, and solves for the state increments. It is implemented in ASAP7 at
 850 MHz as four hardened `qru_slice` rotation slices in a ring under `qru_top`, with 15 SRAM macros in all.
 
-![qru_top after placement](runs/img/qru_top_placed.png)
+![qru_top routed](runs/img/qru_top_routed.png)
 
-`qru_top` after placement (run T9): the four slices in the corners, the central band with both row buffers and the
+`qru_top` routed (run T10): the four slices in the corners, the central band with both row buffers and the
 increments SRAM, and the seam that joins the west and east ports to it. Flops are red, buffers orange, other cells
-blue, the M8 and M9 mesh violet and teal.
+blue, the M8 and M9 mesh violet and blue.
 
 ## Targets
 
-Figures come from the runs named, on the commit given in the last column. None of them is signed off.
+Figures come from the runs named, built from the flow of the commit given. Neither level is signed off: `signoff
+run` ends in FAIL on both, and every miss stands in `signoff/pending` with its figure.
 
 | Target | Bound | Measured | Run | Commit |
 |---|---|---|---|---|
 | Six-row UPDATE against a full block | 14,000 cycles (four lane multipliers); 28,000 accepted with two | 25,534 cycles with two | B4 | 757a75b |
 | Back-substitution of 128 columns | 4,500 cycles | 4,299 cycles | B4 | 757a75b |
-| `qru_slice` setup at SS after placement, 850 MHz | within 59 ps of the period | WNS 0.00 ps, TNS 0 | S7 | 743b3bf |
-| `qru_slice` after clock tree and global route | met | setup +0.08 ps, hold +10.0 ps | S7 | 743b3bf |
-| `qru_slice` global route overflow | none | 0 | S7 | 743b3bf |
-| `qru_slice` starting utilization | 46% | 45.7% | S7 | 743b3bf |
-| `qru_slice` plain channel between B and C | at most 12 um | 2.18 um | S7 | 743b3bf |
-| `qru_slice` SLVT share | at most 25% | 0.32% | S7 | 743b3bf |
-| `qru_slice` cells at synthesis | 25,000 estimated, 50,000 ceiling | 41,842 (38,356 logic cells) | S7 | 743b3bf |
-| `qru_top` setup at SS after placement | within 59 ps of the period | WNS +14.3 ps, TNS 0 | T9 | 1b2b71a |
-| `qru_top` cells at synthesis | 16,000 estimated, 32,000 planned | 41,358 (37,493 logic cells) | T9 | 1b2b71a |
-| `qru_top` SLVT share | at most 25% | 0% | T9 | 1b2b71a |
-| Mutants caught, `qru_top` | 26 of 30 and 14 of 20 | 28 of 30 and 20 of 20 | B4 | 757a75b |
-| Line and branch coverage | 90% | 99.5% and 98.8% | B4 | 757a75b |
-| Idle standard-cell power | at most 15% of full load | not measured | | |
-| Static IR drop per rail | 3% (1.0% slice, 2.0% top) | not measured | | |
-| Hold at FF, routed | met | not routed | | |
+| `qru_slice` setup at SS, routed, 850 MHz | met | +17.1 ps | S8 | acd07b5 |
+| `qru_slice` hold, routed, every corner | met | -1.55 ps at FF on two scan inputs | S8 | acd07b5 |
+| `qru_slice` port registers' clock skew | at most 58.8 ps | 78.6 ps | S8 | acd07b5 |
+| `qru_slice` DRC, LVS, routing | clean | clean (router 0, deck 0 judged) | S8 | acd07b5 |
+| `qru_slice` starting utilization | 46% | 45.7% | S8 | acd07b5 |
+| `qru_slice` plain channel between B and C | at most 12 um | 2.18 um, no cells | S8 | acd07b5 |
+| `qru_slice` SLVT share | at most 25% | 0.30% | S8 | acd07b5 |
+| `qru_slice` static IR drop | at most 1.0% | 0.92% VSS, 0.74% VDD | S8 | acd07b5 |
+| `qru_slice` cells at synthesis | 50,000 ceiling | 41,839 (38,353 logic cells) | S8 | acd07b5 |
+| `qru_top` setup at SS, routed | met | -56.6 ps, 59 endpoints | T10 | acd07b5 |
+| `qru_top` hold, routed | met | -14.2 ps at FF (110 endpoints); APB outputs -306 ps in shift | T10 | acd07b5 |
+| `qru_top` SLVT share | at most 25% | 0% | T10 | acd07b5 |
+| `qru_top` static IR drop | at most 2.0% | TOP_IR | T10 | acd07b5 |
+| `qru_top` cells at synthesis | 32,000 planned, 48,000 ceiling | 41,605 | T10 | acd07b5 |
+| Flat timing of the hierarchy | met | setup -56.6 ps, hold -35.8 ps (SS) and -14.4 ps (FF) | T10 | acd07b5 |
+| Scan flush, both levels | every chain | 4 slice chains, 21 top chains pass | S8, T10 | acd07b5 |
+| Four-state reset | no unknown control output | 3 of 4 runs pass | | acd07b5 |
+| Line and branch coverage | 90% | 99.5% and 98.8% (top) | T10 | a059d05 |
+| Idle standard-cell power | at most 15% of full load | IDLE_POWER | T10 | acd07b5 |
 
 ## Status
 
 Closed: the specification, the reference model, the RTL of both levels at full size, the testbench (all eleven
-runs pass on both levels, with mutants and coverage), constraints of both levels in both modes, and placement of
-both levels at 850 MHz at the slow corner.
+runs pass on both levels and on their netlists, with mutants and coverage), constraints of both levels in both
+modes, scan chains on both levels, and routing and GDS of both levels with no router violations. The RTL is frozen
+at commit a059d05 (doc/plan.rst, section RTL freeze).
 
-Open:
+Open (each in `signoff/pending` with its figure and cause):
 - The locked UPDATE bound of 14,000 cycles holds for four lane multipliers. The slice runs two, chosen by the cell
-  count of the first synthesis, and the requirements accept 28,000 cycles for two (`signoff/pending`).
-- Both levels are well above their cell estimates (the plan's section Size and lane width).
-- At the top, `scan_out[15:0]` are unconstrained endpoints until the slices' chains are stitched, and hold was not
-  measured after placement.
-- Detailed routing, GDS, scan stitching, the hand-off views, the full `signoff run` of either level, flat timing,
-  idle power, IR drop, the scan flush and the four-state reset simulation are not done yet.
+  count of the first synthesis, and the requirements accept 28,000 cycles for two.
+- `qru_slice`: hold of two scan inputs at FF, the read port's registers' clock skew, one register clock pin's slew,
+  and the scan ports' slew and buffering.
+- `qru_top`: setup in `row_output`, hold at FF in the ring hops, hold of the APB outputs in the shift mode, clock
+  slew at two row-buffer registers, IR drop, n-wells without a tap in the LVS trace, and unread inputs and constant
+  outputs of the APB register map that wait for their listed reasons.
+- The four-state reset check fails its run of a slice held in reset with `clk_en` low, which only the top's
+  stretched reset avoids.
+- The two late changes (ECOs) are not started.
 
 ## Tools
 
@@ -57,18 +66,20 @@ The project needs these tools, as installed on the build machine:
 | Tool | Use |
 |---|---|
 | `signoff` | sign-off of every level; only its SIGNOFF PASS counts as signed off |
-| OpenROAD-flow-scripts (`$FLOW_HOME`), OpenROAD, Yosys with `read_slang` | synthesis, floorplan, placement, clock tree, routing |
-| Verilator 5, Icarus Verilog | testbench, scan flush and four-state reset simulations |
+| OpenROAD-flow-scripts (`$FLOW_HOME`), OpenROAD, OpenSTA, Yosys with `read_slang` | synthesis, floorplan, placement, clock tree, routing, flat timing |
+| Verilator 5, Icarus Verilog | testbench, scan flush, idle power and four-state reset simulations |
 | KLayout with its Python module (`$PYTHON_EXE`) | layout pictures |
-| Python 3 with NumPy | reference model, cycle model and case generator |
+| Python 3 with NumPy | reference model, cycle model, case generator and the own checks' scripts |
 
 ## Building
 
 | Command | Result |
 |---|---|
-| `make ci` | the test command: lock, design, bench and mutants of both levels, `qru_slice` through placement with its placed checks, early sign-off of both levels, the top's synthesis |
+| `make ci` | the test command: lock, design, bench, coverage and mutants of both levels, `qru_slice` through placement with its placed checks, early sign-off of both levels, the top's synthesis |
+| `make` | both levels to GDS and the hand-off views in `build/handoff/` (GDS, netlist, SPEF, SDC, LEF, Liberty for each corner, final timing report) |
+| `make signoff` | every level from RTL to GDS, `signoff run` on each, and the project's own checks |
 | `make model` | cycle model, model self-checks and the bench cases in `tests/cases/` |
-| `make slice-place`, `make slice-views`, `make top-place` | a level through placement, the slice's views for the top |
+| `make reset-check`, `make scan-flush`, `make flat-timing`, `make slvt-share`, `make idle-power`, `make ir-split` | the project's own checks; each has a `-fault` target that must see it fail |
 | `make picture ODB=... PNG=...` | a layout picture of a database |
 
 `build/` holds every result and is made afresh. `.ci/run` installs what the tests need and runs `make ci`.

@@ -43,7 +43,10 @@ SLICE_VIEWS := build/qru_slice/views
 SLICE_VIEW := $(SLICE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl VIEW_STAGE=$(SLICE_VIEW_STAGE) \
 	VIEWS_DIR=$(CURDIR)/$(SLICE_VIEWS)
 
-slice-views:
+# written again only when the slice's database changes, since a new LEF makes the top's flow start over
+slice-views: $(SLICE_VIEWS)/qru_slice_typical.lib
+
+$(SLICE_VIEWS)/qru_slice_typical.lib: $(SLICE_RESULTS)/$(SLICE_VIEW_STAGE).odb
 	$(SLICE_VIEW) RUN_LOG_NAME_STEM=views_slow VIEW_CORNER=slow 'VIEW_LIB_FILES=$$(SLOW_LIB_FILES)'
 	$(SLICE_VIEW) RUN_LOG_NAME_STEM=views_fast VIEW_CORNER=fast 'VIEW_LIB_FILES=$$(FAST_LIB_FILES)'
 	$(SLICE_VIEW) RUN_LOG_NAME_STEM=views_typical VIEW_CORNER=typical 'VIEW_LIB_FILES=$$(TYPICAL_LIB_FILES)'
@@ -64,7 +67,9 @@ top:
 TOP_VIEWS := build/qru_top/views
 TOP_VIEW := $(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl VIEW_STAGE=6_final VIEWS_DIR=$(CURDIR)/$(TOP_VIEWS)
 
-top-views:
+top-views: $(TOP_VIEWS)/qru_top_typical.lib
+
+$(TOP_VIEWS)/qru_top_typical.lib: $(TOP_RESULTS)/6_final.odb
 	$(TOP_VIEW) RUN_LOG_NAME_STEM=views_slow VIEW_CORNER=slow 'VIEW_LIB_FILES=$$(SLOW_LIB_FILES)'
 	$(TOP_VIEW) RUN_LOG_NAME_STEM=views_fast VIEW_CORNER=fast 'VIEW_LIB_FILES=$$(FAST_LIB_FILES)'
 	$(TOP_VIEW) RUN_LOG_NAME_STEM=views_typical VIEW_CORNER=typical 'VIEW_LIB_FILES=$$(TYPICAL_LIB_FILES)'

@@ -529,3 +529,36 @@ review or a failing test, named in its commit. The first such reason on record i
 ``slice-gate-closed``: a slice held in reset with ``clk_en`` low keeps unknown state, and its root gate would need
 ``rst_n`` in its enable to reset on its own. The late changes are applied as patches in ``eco/`` to a copy of the
 frozen RTL, never to ``rtl/``.
+
+Clock trees
+~~~~~~~~~~~
+
+Each level's tree is built by the flow's tree builder after placement. The SRAM clock pins leave their net before
+the tree is built, because the builder would give them a macro tree of their own that clocks them well ahead of
+the registers, and each joins the leaf net of the nearest register below its old net afterwards. Timing is then
+repaired with the port budgets taken from the built tree (``post_cts.tcl``). Clock wires are estimated on M5.
+
+In the top, the four slices are sinks of the macro tree, and the builder balances them with the delay that their
+views carry. The project's flat timing session measures insertion delay over the whole hierarchy (run T10).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Clock pins, ``clk``
+     - SS (ps)
+     - FF (ps)
+   * - ``qru_top`` registers
+     - 379 to 711
+     - 224 to 450
+   * - ``qru_top`` SRAMs
+     - 521 to 698
+     - 308 to 415
+   * - registers of each slice
+     - 456 to 643
+     - 278 to 435
+   * - SRAMs of each slice
+     - 487 to 572
+     - 305 to 362
+
+``pclk`` reaches its 44 registers at 90 to 105 ps at SS.

@@ -87,6 +87,9 @@ export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/place.tcl
 # clock tree, with the SDC read again in the hook once latencies exist
 export LAYER_PARASITICS_FILE = $(COMMON_DIR)/set_rc.tcl
 export PRE_CTS_TCL = $(COMMON_DIR)/pre_cts.tcl
+# margins for the repairs after the tree and global route: routing cost run T10 57 ps of setup and 20 ps of hold
+export SETUP_SLACK_MARGIN = 40
+export HOLD_SLACK_MARGIN = 20
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(COMMON_DIR)/post_cts.tcl
 

@@ -179,6 +179,26 @@ the run did not reach that figure. DRC is the detailed router's violation count 
      - \-
      - 5,054
      - `T8 and T9 <qru_top_t8.rst>`_
+   * - T10
+     - top
+     - GDS and sign-off, S8's views
+     - -56.6
+     - -440.3
+     - -14.2
+     - 0
+     - 0
+     - 6,124
+     - `T10 and T11 <qru_top_t10.rst>`_
+   * - T11
+     - top
+     - GDS and sign-off, repair margins
+     - -6.8
+     - -6.8
+     - -12.0
+     - 0
+     - 0
+     - 6,351
+     - `T10 and T11 <qru_top_t10.rst>`_
 
 The bench runs B1 to B4 are recorded in `RTL against the bench <rtl_bench.rst>`_.
 

@@ -7,7 +7,7 @@ folds new factor rows into it by Givens rotations, and solves for the state incr
 
 ![qru_top routed](runs/img/qru_top_routed.png)
 
-`qru_top` routed (run T10): the four slices in the corners, the central band with both row buffers and the
+`qru_top` routed (run T11): the four slices in the corners, the central band with both row buffers and the
 increments SRAM, and the seam that joins the west and east ports to it. Flops are red, buffers orange, other cells
 blue, the M8 and M9 mesh violet and blue.
 
@@ -29,15 +29,15 @@ run` ends in FAIL on both, and every miss stands in `signoff/pending` with its f
 | `qru_slice` SLVT share | at most 25% | 0.30% | S8 | acd07b5 |
 | `qru_slice` static IR drop | at most 1.0% | 0.92% VSS, 0.74% VDD | S8 | acd07b5 |
 | `qru_slice` cells at synthesis | 50,000 ceiling | 41,839 (38,353 logic cells) | S8 | acd07b5 |
-| `qru_top` setup at SS, routed | met | -56.6 ps, 59 endpoints | T10 | acd07b5 |
-| `qru_top` hold, routed | met | -14.2 ps at FF (110 endpoints); APB outputs -306 ps in shift | T10 | acd07b5 |
-| `qru_top` SLVT share | at most 25% | 0% | T10 | acd07b5 |
-| `qru_top` static IR drop | at most 2.0% | TOP_IR | T10 | acd07b5 |
-| `qru_top` cells at synthesis | 32,000 planned, 48,000 ceiling | 41,605 | T10 | acd07b5 |
-| Flat timing of the hierarchy | met | setup -56.6 ps, hold -35.8 ps (SS) and -14.4 ps (FF) | T10 | acd07b5 |
-| Scan flush, both levels | every chain | 4 slice chains, 21 top chains pass | S8, T10 | acd07b5 |
+| `qru_top` setup at SS, routed | met | -6.8 ps, one endpoint | T11 | 218db88 |
+| `qru_top` hold, routed | met | -12.0 ps at SS on one endpoint, met at FF; APB outputs -302 ps in shift | T11 | 218db88 |
+| `qru_top` SLVT share | at most 25% | 0% | T11 | 218db88 |
+| `qru_top` static IR drop | at most 2.0% | 3.94% VDD, 4.58% VSS, fed at bumps 50 um apart | T11 | 218db88 |
+| `qru_top` cells at synthesis | 32,000 planned, 48,000 ceiling | 41,598 | T11 | 218db88 |
+| Flat timing of the hierarchy | met | setup -15.2 ps, hold -12.0 ps (SS) and -1.6 ps (FF), shift hold -342 ps on APB outputs | T11 | 218db88 |
+| Scan flush, both levels | every chain | 4 slice chains, 21 top chains pass | S8, T11 | 218db88 |
 | Four-state reset | no unknown control output | 3 of 4 runs pass | | acd07b5 |
-| Line and branch coverage | 90% | 99.5% and 98.8% (top) | T10 | a059d05 |
+| Line and branch coverage | 90% | 99.5% and 98.8% (top), 99.2% and 98.3% (slice) | T11, S8 | 218db88 |
 | Idle standard-cell power | at most 15% of full load | IDLE_POWER | T10 | acd07b5 |
 
 ## Status
@@ -52,9 +52,10 @@ Open (each in `signoff/pending` with its figure and cause):
   count of the first synthesis, and the requirements accept 28,000 cycles for two.
 - `qru_slice`: hold of two scan inputs at FF, the read port's registers' clock skew, one register clock pin's slew,
   and the scan ports' slew and buffering.
-- `qru_top`: setup in `row_output`, hold at FF in the ring hops, hold of the APB outputs in the shift mode, clock
-  slew at two row-buffer registers, IR drop, n-wells without a tap in the LVS trace, and unread inputs and constant
-  outputs of the APB register map that wait for their listed reasons.
+- `qru_top`: setup on one path from a slice into `backsub`, hold on one path at SS, hold of the APB outputs in
+  the shift mode, the port registers' clock skew, clock slew at two row-buffer registers, IR drop (worst at the slices' pins, under M8 and M9 straps 1.6 um wide), DRC on the grid's M6 and M7 via
+  pads, n-wells without a tap in the LVS trace, and the slice's own open items, which the top inherits.
+- Flat timing and the IR split of slice plus top (3.93% on VDD, 4.03% on VSS against 3%) miss with the same causes.
 - The four-state reset check fails its run of a slice held in reset with `clk_en` low, which only the top's
   stretched reset avoids.
 - The two late changes (ECOs) are not started.

@@ -127,7 +127,8 @@ Own checks
      - 0 of 45,839 cells
    * - IR split
      - miss
-     - slice plus top 3.93% on VDD and 4.03% on VSS
+     - slice plus top 3.93% on VDD and 4.03% on VSS with the top fed at its M9 pins; 4.69% and 5.50% fed at bumps
+       (run T11)
    * - four-state reset
      - miss
      - three runs pass, ``slice-gate-closed`` fails
@@ -189,3 +190,8 @@ A first sign-off of T11 ran while the slice's own run was rewriting its report, 
 
     FAIL  ir           fail drop/VDD: 3.9423 % (at most 2), 27.6 mV at u_slice1 (318.818, 169.612)
                        fail drop/VSS: 4.5816 % (at most 2), 32.1 mV at u_slice2 (319.01, 53.434)
+
+The second sign-off of T11 ends ``SIGNOFF FAIL qru_top (not signed off): 21 passed; failed: ir; open: drc, lvs,
+slack, clocks, electrical, levels, goals``, with 126.3 mW on the workload. Idle standard-cell power on T11's
+netlists and SPEF is 2.22 mW against 62.28 mW on the workload (3.56%, SRAMs left out), from a gate-level
+simulation of both levels.

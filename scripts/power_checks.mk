@@ -71,21 +71,25 @@ $(POWER_CELL_MODELS): $(POWER_CHECKS)/cell_models.tcl
 
 # yosys names most instances and nets with a leading underscore, which Verilator leaves out of the trace
 # unless told
+# the netlists are copied first, so that a flow run that rewrites them during the build is caught later
 $(POWER_SIM): $(POWER_SIM_SOURCES) $(POWER_CHECKS)/power_main.cpp
 	rm -rf $(@D)
 	mkdir -p $(@D)
+	cp $(POWER_SLICE_NETLIST) $(@D)/qru_slice.v
+	cp $(POWER_TOP_NETLIST) $(@D)/qru_top.v
 	verilator --cc --exe --build --timing --trace-saif --trace-underscore -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
 	  --top-module power_bench -j 2 -MAKEFLAGS 'OPT_FAST=-O1 OPT_GLOBAL=-O1' --Mdir $(@D)/obj -o ../power_sim \
-	  $(POWER_SIM_SOURCES) $(POWER_CHECKS)/power_main.cpp >$(@D)/build.log 2>&1 \
+	  $(filter-out $(POWER_SLICE_NETLIST) $(POWER_TOP_NETLIST),$(POWER_SIM_SOURCES)) $(@D)/qru_slice.v $(@D)/qru_top.v \
+	  $(POWER_CHECKS)/power_main.cpp >$(@D)/build.log 2>&1 \
 	  || { tail -20 $(@D)/build.log; echo "idle-power: FAIL the gate-level bench did not build"; exit 1; }
 
-$(POWER_DIR)/%.saif: $(POWER_SIM)
-	rm -f $@ $@.part
+$(POWER_DIR)/%.saif: $(POWER_SIM) $(POWER_CHECKS)/saif_names.py
+	rm -f $@ $@.raw $@.part
 	@test -n "$(POWER_PERIOD_NS)" || { echo "idle-power: FAIL no clock period in designs/qru_top.json"; exit 1; }
 	@echo "idle-power: simulating +test=$* on the netlists"
 	@start=$$(date +%s); \
 	timeout $(POWER_SIM_TIMEOUT_S) $(POWER_SIM) +test=$* +period_ns=$(POWER_PERIOD_NS) +power_window_ns=$(POWER_WINDOW_NS) \
-	  +power_saif=$@.part >$(POWER_DIR)/$*.log 2>&1; status=$$?; \
+	  +power_saif=$@.raw >$(POWER_DIR)/$*.log 2>&1; status=$$?; \
 	grep "^power_\|BENCH" $(POWER_DIR)/$*.log | head -20; \
 	echo "idle-power: +test=$* ran $$(( $$(date +%s) - start )) s, exit status $$status"; \
 	test $$status -eq 0 || { echo "idle-power: FAIL the +test=$* run stopped with status $$status"; exit 1; }; \
@@ -93,11 +97,15 @@ $(POWER_DIR)/%.saif: $(POWER_SIM)
 	  || { echo "idle-power: FAIL the bench did not pass +test=$* on the netlists"; exit 1; }; \
 	grep -q "^power_bench: WINDOW PASS" $(POWER_DIR)/$*.log \
 	  || { echo "idle-power: FAIL no clean activity window in +test=$*"; exit 1; }
+	$(POWER_PYTHON) $(POWER_CHECKS)/saif_names.py $@.raw $@.part
+	rm $@.raw
 	mv $@.part $@
 
 # both activities are judged in sessions of their own, so that no annotation carries over
 POWER_JUDGE = \
 	mkdir -p $(1); \
+	cmp -s $(POWER_SLICE_NETLIST) $(POWER_DIR)/sim/qru_slice.v && cmp -s $(POWER_TOP_NETLIST) $(POWER_DIR)/sim/qru_top.v \
+	  || { echo "idle-power: FAIL the netlists differ from the ones simulated, remove $(POWER_DIR)/sim to rebuild"; exit 1; }; \
 	$(POWER_STA_ENV) POWER_SLICE_SPEF=$(4) POWER_LABEL=idle POWER_ACTIVITY=$(2) POWER_RESULT=$(1)/idle.power \
 	  timeout $(POWER_STA_TIMEOUT_S) sta -no_init -no_splash -exit $(POWER_CHECKS)/idle_power.tcl >$(1)/idle.sta.log 2>&1 \
 	  || { grep "^idle-power" $(1)/idle.sta.log; tail -5 $(1)/idle.sta.log; echo "idle-power: FAIL the idle power run"; exit 1; }; \

@@ -1,5 +1,5 @@
-// A write replaces the word. The platform's own model ORs each write into the old word, and with it the workload
-// run fails the bench.
+// a write replaces the word, because the platform's own model ORs each write into the old word and the
+// workload run then fails the bench
 module fakeram_256x128 (
   output logic [127:0] rd_out,
   input  logic [7:0]   addr_in,

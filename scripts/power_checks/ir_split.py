@@ -75,9 +75,9 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--slice", required=True)
     parser.add_argument("--top", required=True)
-    parser.add_argument("--slice-budget", type=float, default=1.0)
-    parser.add_argument("--top-budget", type=float, default=2.0)
-    parser.add_argument("--limit", type=float, default=3.0)
+    parser.add_argument("--slice-budget", type=float, required=True)
+    parser.add_argument("--top-budget", type=float, required=True)
+    parser.add_argument("--limit", type=float, required=True)
     arguments = parser.parse_args()
 
     levels = (("qru_slice", arguments.slice, arguments.slice_budget),

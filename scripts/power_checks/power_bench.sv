@@ -36,7 +36,7 @@ module power_bench (
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("power_window_ns=%f", window_ns));
 
-    // workload: from just after the update command is taken; idle: well after the power-on reset
+    // the workload window starts just after the update command is taken, the idle one well after the power-on reset
     if (test_name == "workload") begin
       @(posedge bench.pclk iff update_written);
       #(update_offset_ns);

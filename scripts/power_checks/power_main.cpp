@@ -18,8 +18,9 @@ int main(int argc, char** argv) {
   const char* match = context->commandArgsPlusMatch("power_saif=");
   if (match[0] != '\0') saif_file = match + std::strlen("+power_saif=");
 
-  // activity is traced only while the bench holds the window open. Every bit that is high when the file
-  // opens counts one toggle, which raised the idle power of the synthesized netlists by 0.9%.
+  // activity is traced only while the bench holds the window open
+  // every bit that is high when the file opens counts one toggle, which raised the idle power of the
+  // synthesized netlists by 0.9%
   VerilatedSaifC trace;
   top->trace(&trace, 99);
   bool opened = false;

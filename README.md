@@ -38,7 +38,7 @@ run` ends in FAIL on both, and every miss stands in `signoff/pending` with its f
 | Scan flush, both levels | every chain | 4 slice chains, 21 top chains pass | S8, T11 | 218db88 |
 | Four-state reset | no unknown control output | 3 of 4 runs pass | | acd07b5 |
 | Line and branch coverage | 90% | 99.5% and 98.8% (top), 99.2% and 98.3% (slice) | T11, S8 | 218db88 |
-| Idle standard-cell power | at most 15% of full load | IDLE_POWER | T10 | acd07b5 |
+| Idle standard-cell power | at most 15% of full load | 3.56% (2.22 mW idle, 62.28 mW on the workload, SRAMs left out) | T11 | 218db88 |
 
 ## Status
 
@@ -55,7 +55,7 @@ Open (each in `signoff/pending` with its figure and cause):
 - `qru_top`: setup on one path from a slice into `backsub`, hold on one path at SS, hold of the APB outputs in
   the shift mode, the port registers' clock skew, clock slew at two row-buffer registers, IR drop (worst at the slices' pins, under M8 and M9 straps 1.6 um wide), DRC on the grid's M6 and M7 via
   pads, n-wells without a tap in the LVS trace, and the slice's own open items, which the top inherits.
-- Flat timing and the IR split of slice plus top (3.93% on VDD, 4.03% on VSS against 3%) miss with the same causes.
+- Flat timing and the IR split of slice plus top (4.69% on VDD, 5.50% on VSS against 3%) miss with the same causes.
 - The four-state reset check fails its run of a slice held in reset with `clk_en` low, which only the top's
   stretched reset avoids.
 - The two late changes (ECOs) are not started.

@@ -37,7 +37,9 @@ check-placed:
 check-floorplan:
 	openroad -exit -no_splash scripts/check_floorplan.tcl
 
-# abstract and timing views for the top, one corner a session so that each view keeps its own delays
+# abstract and timing views, one corner a session so that each view keeps its own delays
+write_views = for corner in slow fast typical; do $(1) RUN_LOG_NAME_STEM=views_$$corner VIEW_CORNER=$$corner || exit 1; done
+
 SLICE_VIEW_STAGE ?= 6_final
 SLICE_VIEWS := build/qru_slice/views
 SLICE_VIEW := $(SLICE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl VIEW_STAGE=$(SLICE_VIEW_STAGE) \
@@ -47,9 +49,7 @@ SLICE_VIEW := $(SLICE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tc
 slice-views: $(SLICE_VIEWS)/qru_slice_typical.lib
 
 $(SLICE_VIEWS)/qru_slice_typical.lib: $(SLICE_RESULTS)/$(SLICE_VIEW_STAGE).odb
-	$(SLICE_VIEW) RUN_LOG_NAME_STEM=views_slow VIEW_CORNER=slow 'VIEW_LIB_FILES=$$(SLOW_LIB_FILES)'
-	$(SLICE_VIEW) RUN_LOG_NAME_STEM=views_fast VIEW_CORNER=fast 'VIEW_LIB_FILES=$$(FAST_LIB_FILES)'
-	$(SLICE_VIEW) RUN_LOG_NAME_STEM=views_typical VIEW_CORNER=typical 'VIEW_LIB_FILES=$$(TYPICAL_LIB_FILES)'
+	$(call write_views,$(SLICE_VIEW))
 
 early-slice: slice-place
 	signoff run signoff/qru_slice.toml --early $(SLICE_RESULTS)/3_place.odb --out build/signoff/early/qru_slice
@@ -70,9 +70,7 @@ TOP_VIEW := $(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl VI
 top-views: $(TOP_VIEWS)/qru_top_typical.lib
 
 $(TOP_VIEWS)/qru_top_typical.lib: $(TOP_RESULTS)/6_final.odb
-	$(TOP_VIEW) RUN_LOG_NAME_STEM=views_slow VIEW_CORNER=slow 'VIEW_LIB_FILES=$$(SLOW_LIB_FILES)'
-	$(TOP_VIEW) RUN_LOG_NAME_STEM=views_fast VIEW_CORNER=fast 'VIEW_LIB_FILES=$$(FAST_LIB_FILES)'
-	$(TOP_VIEW) RUN_LOG_NAME_STEM=views_typical VIEW_CORNER=typical 'VIEW_LIB_FILES=$$(TYPICAL_LIB_FILES)'
+	$(call write_views,$(TOP_VIEW))
 
 early-top: top-synth
 	signoff run signoff/qru_top.toml --early $(TOP_RESULTS)/1_2_yosys.v --out build/signoff/early/qru_top

@@ -62,8 +62,6 @@ scheme = "qualified"
 from = ["u_apb_bridge.request_index", "u_apb_bridge.request_write", "u_apb_bridge.request_data", "u_core_registers.response_data"]
 reason = "held stable while the request or acknowledge is up, read only behind its synchronized edge"
 
-
-
 # bumps 50 um apart for each rail, each a 16 um pad on its M9 strap, written by scripts/bump_sources.tcl
 [power]
 sources.VDD = [["M9", 18.580, 5.571], ["M9", 18.580, 7.571], ["M9", 18.580, 9.571], ["M9", 18.580, 11.571], ["M9", 18.580, 13.571], ["M9", 18.580, 15.571], ["M9", 18.580, 17.571], ["M9", 18.580, 19.571], ["M9", 18.580, 21.571], ["M9", 18.580, 55.571], ["M9", 18.580, 57.571], ["M9", 18.580, 59.571], ["M9", 18.580, 61.571], ["M9", 18.580, 63.571], ["M9", 18.580, 65.571], ["M9", 18.580, 67.571], ["M9", 18.580, 69.571], ["M9", 18.580, 71.571], ["M9", 18.580, 105.571], ["M9", 18.580, 107.571], ["M9", 18.580, 109.571], ["M9", 18.580, 111.571], ["M9", 18.580, 113.571], ["M9", 18.580, 115.571], ["M9", 18.580, 117.571], ["M9", 18.580, 119.571], ["M9", 18.580, 121.571], ["M9", 18.580, 155.571], ["M9", 18.580, 157.571], ["M9", 18.580, 159.571], ["M9", 18.580, 161.571], ["M9", 18.580, 163.571], ["M9", 18.580, 165.571], ["M9", 18.580, 167.571], ["M9", 18.580, 169.571], ["M9", 18.580, 171.571], ["M9", 18.580, 205.571], ["M9", 18.580, 207.571], ["M9", 18.580, 209.571], ["M9", 18.580, 211.571], ["M9", 18.580, 213.571], ["M9", 18.580, 215.571], ["M9", 18.580, 217.571], ["M9", 18.580, 219.571], ["M9", 18.580, 221.571], ["M9", 68.580, 5.571], ["M9", 68.580, 7.571], ["M9", 68.580, 9.571], ["M9", 68.580, 11.571], ["M9", 68.580, 13.571], ["M9", 68.580, 15.571], ["M9", 68.580, 17.571], ["M9", 68.580, 19.571], ["M9", 68.580, 21.571], ["M9", 68.580, 55.571], ["M9", 68.580, 57.571], ["M9", 68.580, 59.571], ["M9", 68.580, 61.571], ["M9", 68.580, 63.571], ["M9", 68.580, 65.571], ["M9", 68.580, 67.571], ["M9", 68.580, 69.571], ["M9", 68.580, 71.571], ["M9", 68.580, 105.571], ["M9", 68.580, 107.571], ["M9", 68.580, 109.571], ["M9", 68.580, 111.571], ["M9", 68.580, 113.571], ["M9", 68.580, 115.571], ["M9", 68.580, 117.571], ["M9", 68.580, 119.571], ["M9", 68.580, 121.571], ["M9", 68.580, 155.571], ["M9", 68.580, 157.571], ["M9", 68.580, 159.571], ["M9", 68.580, 161.571], ["M9", 68.580, 163.571], ["M9", 68.580, 165.571], ["M9", 68.580, 167.571], ["M9", 68.580, 169.571], ["M9", 68.580, 171.571], ["M9", 68.580, 205.571], ["M9", 68.580, 207.571], ["M9", 68.580, 209.571], ["M9", 68.580, 211.571], ["M9", 68.580, 213.571], ["M9", 68.580, 215.571], ["M9", 68.580, 217.571], ["M9", 68.580, 219.571], ["M9", 68.580, 221.571], ["M9", 118.580, 5.571], ["M9", 118.580, 7.571], ["M9", 118.580, 9.571], ["M9", 118.580, 11.571], ["M9", 118.580, 13.571], ["M9", 118.580, 15.571], ["M9", 118.580, 17.571], ["M9", 118.580, 19.571], ["M9", 118.580, 21.571], ["M9", 118.580, 55.571], ["M9", 118.580, 57.571], ["M9", 118.580, 59.571], ["M9", 118.580, 61.571], ["M9", 118.580, 63.571], ["M9", 118.580, 65.571], ["M9", 118.580, 67.571], ["M9", 118.580, 69.571], ["M9", 118.580, 71.571], ["M9", 118.580, 105.571], ["M9", 118.580, 107.571], ["M9", 118.580, 109.571], ["M9", 118.580, 111.571], ["M9", 118.580, 113.571], ["M9", 118.580, 115.571], ["M9", 118.580, 117.571], ["M9", 118.580, 119.571], ["M9", 118.580, 121.571], ["M9", 118.580, 155.571], ["M9", 118.580, 157.571], ["M9", 118.580, 159.571], ["M9", 118.580, 161.571], ["M9", 118.580, 163.571], ["M9", 118.580, 165.571], ["M9", 118.580, 167.571], ["M9", 118.580, 169.571], ["M9", 118.580, 171.571], ["M9", 118.580, 205.571], ["M9", 118.580, 207.571], ["M9", 118.580, 209.571], ["M9", 118.580, 211.571], ["M9", 118.580, 213.571], ["M9", 118.580, 215.571], ["M9", 118.580, 217.571], ["M9", 118.580, 219.571], ["M9", 118.580, 221.571], ["M9", 168.580, 5.571], ["M9", 168.580, 7.571], ["M9", 168.580, 9.571], ["M9", 168.580, 11.571], ["M9", 168.580, 13.571], ["M9", 168.580, 15.571], ["M9", 168.580, 17.571], ["M9", 168.580, 19.571], ["M9", 168.580, 21.571], ["M9", 168.580, 55.571], ["M9", 168.580, 57.571], ["M9", 168.580, 59.571], ["M9", 168.580, 61.571], ["M9", 168.580, 63.571], ["M9", 168.580, 65.571], ["M9", 168.580, 67.571], ["M9", 168.580, 69.571], ["M9", 168.580, 71.571], ["M9", 168.580, 105.571], ["M9", 168.580, 107.571], ["M9", 168.580, 109.571], ["M9", 168.580, 111.571], ["M9", 168.580, 113.571], ["M9", 168.580, 115.571], ["M9", 168.580, 117.571], ["M9", 168.580, 119.571], ["M9", 168.580, 121.571], ["M9", 168.580, 155.571], ["M9", 168.580, 157.571], ["M9", 168.580, 159.571], ["M9", 168.580, 161.571], ["M9", 168.580, 163.571], ["M9", 168.580, 165.571], ["M9", 168.580, 167.571], ["M9", 168.580, 169.571], ["M9", 168.580, 171.571], ["M9", 168.580, 205.571], ["M9", 168.580, 207.571], ["M9", 168.580, 209.571], ["M9", 168.580, 211.571], ["M9", 168.580, 213.571], ["M9", 168.580, 215.571], ["M9", 168.580, 217.571], ["M9", 168.580, 219.571], ["M9", 168.580, 221.571], ["M9", 218.580, 5.571], ["M9", 218.580, 7.571], ["M9", 218.580, 9.571], ["M9", 218.580, 11.571], ["M9", 218.580, 13.571], ["M9", 218.580, 15.571], ["M9", 218.580, 17.571], ["M9", 218.580, 19.571], ["M9", 218.580, 21.571], ["M9", 218.580, 55.571], ["M9", 218.580, 57.571], ["M9", 218.580, 59.571], ["M9", 218.580, 61.571], ["M9", 218.580, 63.571], ["M9", 218.580, 65.571], ["M9", 218.580, 67.571], ["M9", 218.580, 69.571], ["M9", 218.580, 71.571], ["M9", 218.580, 105.571], ["M9", 218.580, 107.571], ["M9", 218.580, 109.571], ["M9", 218.580, 111.571], ["M9", 218.580, 113.571], ["M9", 218.580, 115.571], ["M9", 218.580, 117.571], ["M9", 218.580, 119.571], ["M9", 218.580, 121.571], ["M9", 218.580, 155.571], ["M9", 218.580, 157.571], ["M9", 218.580, 159.571], ["M9", 218.580, 161.571], ["M9", 218.580, 163.571], ["M9", 218.580, 165.571], ["M9", 218.580, 167.571], ["M9", 218.580, 169.571], ["M9", 218.580, 171.571], ["M9", 218.580, 205.571], ["M9", 218.580, 207.571], ["M9", 218.580, 209.571], ["M9", 218.580, 211.571], ["M9", 218.580, 213.571], ["M9", 218.580, 215.571], ["M9", 218.580, 217.571], ["M9", 218.580, 219.571], ["M9", 218.580, 221.571], ["M9", 268.580, 5.571], ["M9", 268.580, 7.571], ["M9", 268.580, 9.571], ["M9", 268.580, 11.571], ["M9", 268.580, 13.571], ["M9", 268.580, 15.571], ["M9", 268.580, 17.571], ["M9", 268.580, 19.571], ["M9", 268.580, 21.571], ["M9", 268.580, 55.571], ["M9", 268.580, 57.571], ["M9", 268.580, 59.571], ["M9", 268.580, 61.571], ["M9", 268.580, 63.571], ["M9", 268.580, 65.571], ["M9", 268.580, 67.571], ["M9", 268.580, 69.571], ["M9", 268.580, 71.571], ["M9", 268.580, 105.571], ["M9", 268.580, 107.571], ["M9", 268.580, 109.571], ["M9", 268.580, 111.571], ["M9", 268.580, 113.571], ["M9", 268.580, 115.571], ["M9", 268.580, 117.571], ["M9", 268.580, 119.571], ["M9", 268.580, 121.571], ["M9", 268.580, 155.571], ["M9", 268.580, 157.571], ["M9", 268.580, 159.571], ["M9", 268.580, 161.571], ["M9", 268.580, 163.571], ["M9", 268.580, 165.571], ["M9", 268.580, 167.571], ["M9", 268.580, 169.571], ["M9", 268.580, 171.571], ["M9", 268.580, 205.571], ["M9", 268.580, 207.571], ["M9", 268.580, 209.571], ["M9", 268.580, 211.571], ["M9", 268.580, 213.571], ["M9", 268.580, 215.571], ["M9", 268.580, 217.571], ["M9", 268.580, 219.571], ["M9", 268.580, 221.571], ["M9", 318.580, 5.571], ["M9", 318.580, 7.571], ["M9", 318.580, 9.571], ["M9", 318.580, 11.571], ["M9", 318.580, 13.571], ["M9", 318.580, 15.571], ["M9", 318.580, 17.571], ["M9", 318.580, 19.571], ["M9", 318.580, 21.571], ["M9", 318.580, 55.571], ["M9", 318.580, 57.571], ["M9", 318.580, 59.571], ["M9", 318.580, 61.571], ["M9", 318.580, 63.571], ["M9", 318.580, 65.571], ["M9", 318.580, 67.571], ["M9", 318.580, 69.571], ["M9", 318.580, 71.571], ["M9", 318.580, 105.571], ["M9", 318.580, 107.571], ["M9", 318.580, 109.571], ["M9", 318.580, 111.571], ["M9", 318.580, 113.571], ["M9", 318.580, 115.571], ["M9", 318.580, 117.571], ["M9", 318.580, 119.571], ["M9", 318.580, 121.571], ["M9", 318.580, 155.571], ["M9", 318.580, 157.571], ["M9", 318.580, 159.571], ["M9", 318.580, 161.571], ["M9", 318.580, 163.571], ["M9", 318.580, 165.571], ["M9", 318.580, 167.571], ["M9", 318.580, 169.571], ["M9", 318.580, 171.571], ["M9", 318.580, 205.571], ["M9", 318.580, 207.571], ["M9", 318.580, 209.571], ["M9", 318.580, 211.571], ["M9", 318.580, 213.571], ["M9", 318.580, 215.571], ["M9", 318.580, 217.571], ["M9", 318.580, 219.571], ["M9", 318.580, 221.571], ["M9", 368.580, 5.571], ["M9", 368.580, 7.571], ["M9", 368.580, 9.571], ["M9", 368.580, 11.571], ["M9", 368.580, 13.571], ["M9", 368.580, 15.571], ["M9", 368.580, 17.571], ["M9", 368.580, 19.571], ["M9", 368.580, 21.571], ["M9", 368.580, 55.571], ["M9", 368.580, 57.571], ["M9", 368.580, 59.571], ["M9", 368.580, 61.571], ["M9", 368.580, 63.571], ["M9", 368.580, 65.571], ["M9", 368.580, 67.571], ["M9", 368.580, 69.571], ["M9", 368.580, 71.571], ["M9", 368.580, 105.571], ["M9", 368.580, 107.571], ["M9", 368.580, 109.571], ["M9", 368.580, 111.571], ["M9", 368.580, 113.571], ["M9", 368.580, 115.571], ["M9", 368.580, 117.571], ["M9", 368.580, 119.571], ["M9", 368.580, 121.571], ["M9", 368.580, 155.571], ["M9", 368.580, 157.571], ["M9", 368.580, 159.571], ["M9", 368.580, 161.571], ["M9", 368.580, 163.571], ["M9", 368.580, 165.571], ["M9", 368.580, 167.571], ["M9", 368.580, 169.571], ["M9", 368.580, 171.571], ["M9", 368.580, 205.571], ["M9", 368.580, 207.571], ["M9", 368.580, 209.571], ["M9", 368.580, 211.571], ["M9", 368.580, 213.571], ["M9", 368.580, 215.571], ["M9", 368.580, 217.571], ["M9", 368.580, 219.571], ["M9", 368.580, 221.571]]

@@ -1,7 +1,7 @@
 # one corner a session, so that each view keeps its own delays
 set corner $::env(VIEW_CORNER)
 set stage $::env(VIEW_STAGE)
-foreach lib $::env(VIEW_LIB_FILES) {
+foreach lib $::env([string toupper $corner]_LIB_FILES) {
   read_liberty $lib
 }
 read_db $::env(RESULTS_DIR)/$stage.odb

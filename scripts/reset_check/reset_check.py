@@ -91,7 +91,7 @@ def compile_level(level, rtl, work, timeout):
     image = os.path.join(work, f"{level}.vvp")
     if os.path.exists(image):
         os.remove(image)
-    command = ["iverilog", "-g2012", "-s", top, "-o", image] + files
+    command = ["iverilog", "-g2012", "-I", HERE, "-s", top, "-o", image] + files
     log = os.path.join(work, f"{level}.compile.log")
     with open(log, "w") as handle:
         handle.write(" ".join(command) + "\n")

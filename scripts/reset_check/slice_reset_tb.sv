@@ -5,7 +5,6 @@ module slice_reset_tb;
 
   localparam real CLK_HALF = 0.588;
   localparam int unsigned RESET_CYCLES = 64;
-  localparam int unsigned REPORT_LIMIT = 8;
 
   logic clk = 1'b0;
   logic rst_n = 1'b1;
@@ -57,14 +56,8 @@ module slice_reset_tb;
   // checker
   logic watch = 1'b0;
   int unsigned edges = 0;
-  int unsigned errors = 0;
 
-  function automatic void report(input string message);
-    errors++;
-    if (errors <= REPORT_LIMIT) begin
-      $display("error at %0.3f ns: %s", $realtime, message);
-    end
-  endfunction
+  `include "report.svh"
 
   always @(posedge clk or negedge clk) begin
     if (watch) begin

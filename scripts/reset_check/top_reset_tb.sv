@@ -9,7 +9,6 @@ module top_reset_tb;
   localparam int unsigned STRETCH_CYCLES = 64;
   localparam int unsigned IDLE_CYCLES = 400;
   localparam int unsigned APB_WAIT_LIMIT = 40;
-  localparam int unsigned REPORT_LIMIT = 8;
 
   logic clk = 1'b0;
   logic pclk = 1'b0;
@@ -75,14 +74,8 @@ module top_reset_tb;
   logic apb_watch = 1'b0;
   int unsigned core_edges = 0;
   int unsigned apb_edges = 0;
-  int unsigned errors = 0;
 
-  function automatic void report(input string message);
-    errors++;
-    if (errors <= REPORT_LIMIT) begin
-      $display("error at %0.3f ns: %s", $realtime, message);
-    end
-  endfunction
+  `include "report.svh"
 
   always @(posedge clk or negedge clk) begin
     if (core_watch) begin

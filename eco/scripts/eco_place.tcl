@@ -438,6 +438,35 @@ foreach name $changed_registers {
   dict set new_names $name 1
 }
 
+# the base's input ports feed their logic through the flow's port buffers, so a copied gate joins the net behind
+# them (run E2 hung copied reset gates on rst_n itself)
+proc buffered_port_net {net} {
+  while {1} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] != 1} break
+    set inst [[lindex $loads 0] getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} break
+    set next [output_net_of $inst]
+    if {$next eq ""} break
+    set net $next
+  }
+  return $net
+}
+
+proc output_net_of {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return [$iterm getNet]
+    }
+  }
+  return ""
+}
+
 # copy of a new-netlist net into the base, gate by gate back to registers and ports
 proc copied_net {net} {
   if {$net eq "NULL"} {
@@ -449,7 +478,7 @@ proc copied_net {net} {
   set port [input_port $net]
   set driver [net_driver $net]
   if {$port ne ""} {
-    set own [[$::block findBTerm [$port getName]] getNet]
+    set own [buffered_port_net [[$::block findBTerm [$port getName]] getNet]]
   } elseif {$driver eq ""} {
     set own ""
   } elseif {[is_boundary [[$driver getInst] getMaster]]} {

@@ -95,3 +95,8 @@ export FILL_CELLS = $(addsuffix L,$(FILL_CELLS_T)) $(addsuffix SL,$(FILL_CELLS_T
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M5
+
+# repair on the routed database
+# a 110 um net from the reset's port buffer reached 268.5 ps at its far loads against 200 ps with the routed wire,
+# while the placement estimate of the repair stage kept it under 160 ps (run S10), so longer nets get repeaters there
+export ROUTED_MAX_WIRE_LENGTH = 100

@@ -96,6 +96,13 @@ export SRAM_CLOCK_DETACH = 0
 # figures came out the same, and the cause was slow branch nets (flow/scripts/clock_branch_split.tcl)
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels
 export CLOCK_BRANCH_SPLIT = 1
+# the tree builder's own balancing left the top's registers spread over 260 ps at SS in run T12, which cost 5,184 hold
+# buffers, 145 ps of port skew and the setup of the west port; each group below a clock gate is delayed to the latest
+# after the tree, and the slices with them, counted at their clock pin plus their own mean register latency (294.7 ps
+# at SS in run S10)
+export CLOCK_LATENCY_TRIM = 1
+export CLOCK_TRIM_TOLERANCE = 25
+export SLICE_CLOCK_LATENCY = 295
 export PRE_CTS_TCL = $(COMMON_DIR)/pre_cts.tcl
 # margins for the repairs after the tree and global route: routing cost run T10 57 ps of setup and 20 ps of hold
 export SETUP_SLACK_MARGIN = 40

@@ -2,6 +2,9 @@ source [file join [file dirname [info script]] sram_clock_attach.tcl]
 if {$::env(CLOCK_BRANCH_SPLIT)} {
   source [file join [file dirname [info script]] clock_branch_split.tcl]
 }
+if {[env_var_equals CLOCK_LATENCY_TRIM 1]} {
+  source [file join [file dirname [info script]] clock_latency_trim.tcl]
+}
 
 # port budgets count from the built tree, so the SDC is read again
 set ::clock_tree_built 1

@@ -31,8 +31,13 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
 set_dont_use $::env(DONT_USE_CELLS)
+# the estimates miss the routed wire's resistance on a long net, so nets past ROUTED_MAX_WIRE_LENGTH get repeaters
 if {$::env(ROUTED_REPAIR_DESIGN)} {
-  repair_design -slew_margin 20 -cap_margin 20 -verbose
+  set length_limit {}
+  if {[info exists ::env(ROUTED_MAX_WIRE_LENGTH)]} {
+    set length_limit [list -max_wire_length $::env(ROUTED_MAX_WIRE_LENGTH)]
+  }
+  repair_design -slew_margin 20 -cap_margin 20 {*}$length_limit -verbose
 } else {
   repair_timing -hold -hold_margin $::env(HOLD_ECO_MARGIN) -max_buffer_percent 2 -verbose
 }

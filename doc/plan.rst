@@ -755,14 +755,26 @@ SRAMs, and a driver taken from their tree clocked row buffer 0's SRAM 190 ps lat
 branch net of the top that feeds at least five tree buffers over more than 30 um is cut in two, each half behind a
 copy of its driver at the half's centre (``clock_branch_split.tcl``). A 59 fF branch of the scheduler's tree had
 made its leaf buffers take 181 ps and put the word FIFO 165 ps after the row buffers that feed it. The slice's tree
-is built with repeaters every 40 um instead. Timing is then repaired with the port budgets taken from the built tree
-(``post_cts.tcl``), and the top's legalisations after repair search 80 by 40 um for a site. Clock wires are
-estimated on M5.
+is built with repeaters every 40 um instead.
+
+The builder balances the top's free tree, its gated trees and the slices' clock pins from its own delay estimates,
+and in run T12 whole groups of registers missed the mean together (the read response hop's 100 ps late, row_input's
+gated registers 90 ps early), which cost 5,184 hold buffers and 145.5 ps of port skew. The top therefore trims the
+built tree (``clock_latency_trim.tcl``). The delay buffers that the builder put in front of the groups are shared
+between them, so a late group cannot be advanced alone. Every group below a clock gate, the free registers' tree and
+each slice (counted at its clock pin plus the slice's own mean register latency, 295 ps at SS) is instead delayed to
+the latest group by copies of the tree's buffer in front of its gate, and leaves still early after that get buffers
+of their own. Timing is then repaired with the port budgets taken from the built tree (``post_cts.tcl``), and the
+top's legalisations after repair search 80 by 40 um for a site. Clock wires are estimated on M5.
 
 Hold misses left after routing are repaired on the routed database with the sign-off parasitics
-(``scripts/routed_repair.sh``): one session repairs slew and capacitance on placement estimates, one repairs hold in
-the functional mode and one in shift, each with every other cell locked, and the new nets are guided and routed
-incrementally before the flow's own final stage. ``make signoff`` runs it on a level when a timing pass of the
+(``scripts/routed_repair.sh``). Its first session moves each port register whose clock arrives more than 52 ps from
+the mean to a leaf of the same gate within 25 um whose registers sit within 30 ps of it, which takes the slice's
+read-port registers off the slow branch that three changes to the tree stage left 0.6 ps over the bound (runs S9 to
+S11). One session then repairs slew and capacitance on placement estimates, with repeaters on nets longer than
+100 um in the slice because the estimate kept a 110 um reset net under 160 ps where its routed wire gave 268.5 ps. One
+repairs hold in the functional mode and one in shift, each with every other cell locked, and the new nets are guided
+and routed incrementally before the flow's own final stage. ``make signoff`` runs it on a level when a timing pass of the
 sign-off command finds a hold, slew or capacitance miss.
 
 In the top, the four slices are sinks of the macro tree, and the builder balances them with the delay that their

@@ -1,8 +1,7 @@
 #!/usr/bin/env bash
-# slew, capacitance and hold repair on a level's routed database with the parasitics of its last sign-off timing
-# pass, then the
-# incremental route and the flow's final stage; the result replaces the level's final database, and the flow's
-# own is kept beside it as 6_final.flow.*
+# port skew, slew, capacitance and hold repair on a level's routed database with the parasitics of its last sign-off
+# timing pass, then the incremental route and the flow's final stage; the result replaces the level's final
+# database, and the flow's own is kept beside it as 6_final.flow.*
 set -eu
 cd "$(dirname "$0")/.."
 level=$1
@@ -33,16 +32,39 @@ session() {
     ROUTED_REPAIR_DESIGN=$4 ROUTED_REPAIR_GUIDES=$5 HOLD_OUTPUT=$PWD/$work/results/$6
 }
 
-# slew and capacitance, then hold in the functional mode and in shift
-session 5_repair_design $base/6_final.flow.odb func 1 0 5_repair_design.odb
+# registers late on the tree, then slew and capacitance, then hold in the functional mode and in shift
+$flow run RUN_SCRIPT=$PWD/flow/scripts/port_skew_repair.tcl RUN_LOG_NAME_STEM=5_repair_skew HOLD_INPUT=$PWD/$base/6_final.flow.odb \
+  HOLD_SDC=$PWD/constraints/$level.func.sdc HOLD_SPEF_DIR=$PWD/$spef HOLD_OUTPUT=$PWD/$work/results/5_repair_skew.odb
+session 5_repair_design $work/results/5_repair_skew.odb func 1 0 5_repair_design.odb
 session 5_repair_func $work/results/5_repair_design.odb func 0 0 5_repair_func.odb
 session 5_repair_shift $work/results/5_repair_func.odb shift 0 1 5_eco_place.odb
 
 # the new buffers' nets, incrementally, and the flow's own finish
-$flow run RUN_SCRIPT=$PWD/eco/scripts/eco_route.tcl RUN_LOG_NAME_STEM=5_repair_route
-$flow do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+finish() {
+  $flow run RUN_SCRIPT=$PWD/eco/scripts/eco_route.tcl RUN_LOG_NAME_STEM=5_repair_route
+  $flow do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+  for suffix in odb gds v spef sdc def; do
+    cp $work/results/6_final.$suffix $base/6_final.$suffix
+  done
+  grep -h "routed_repair:\|port_skew_repair:" $work/logs/5_repair_*.log
+}
+finish
 
-for suffix in odb gds v spef sdc def; do
-  cp $work/results/6_final.$suffix $base/6_final.$suffix
-done
-grep -h "routed_repair:" $work/logs/5_repair_*.log
+# a second round splits the loads that the repaired database's own sign-off parasitics still put over the slew limit
+split=build/signoff/timing/$level/split
+signoff run signoff/$level.toml --only parasitics,electrical --out $split > /dev/null || true
+found=$(python3 -c 'import json, sys
+items = json.load(open(sys.argv[1]))["checks"]["electrical"]["items"]
+print("miss" if any(item["name"].startswith("slew") and item["status"] != "pass" for item in items) else "met")' \
+  $split/report.json)
+echo "routed_repair: slew after the first round: $found"
+if [ "$found" = miss ]; then
+  work=build/${level}_repair_split
+  flow="make --no-print-directory -f $FLOW_HOME/Makefile DESIGN_CONFIG=$PWD/flow/$level/config.mk WORK_HOME=$PWD/$work"
+  spef=$split/parasitics
+  rm -rf $work
+  mkdir -p $work/results
+  cp $base/6_final.sdc $work/results/5_eco_place.sdc
+  session 5_repair_split $base/6_final.odb func 2 1 5_eco_place.odb
+  finish
+fi

@@ -100,3 +100,9 @@ export MAX_ROUTING_LAYER = M5
 # a 110 um net from the reset's port buffer reached 268.5 ps at its far loads against 200 ps with the routed wire,
 # while the placement estimate of the repair stage kept it under 160 ps (run S10), so longer nets get repeaters there
 export ROUTED_MAX_WIRE_LENGTH = 100
+# read-port registers 0.6 ps over the port skew limit after three changes to the tree stage (runs S9 to S11) move
+# to an earlier leaf of their gate nearby, on the routed database
+export PORT_SKEW_REPAIR = 1
+export PORT_SKEW_MOVE = 52
+export PORT_SKEW_TARGET = 30
+export PORT_SKEW_REACH = 25

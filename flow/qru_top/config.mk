@@ -115,6 +115,12 @@ export PRE_GLOBAL_ROUTE_TCL = $(COMMON_DIR)/wide_legalisation.tcl
 # global route's own repair added 908 hold buffers in run T12, and the incremental route after the legalisation that
 # followed had not ended after 80 minutes; the routed repair stage repairs hold with the sign-off parasitics instead
 export SKIP_INCREMENTAL_REPAIR = 1
+
+# repair on the routed database: port registers far from the mean clock arrival move to a nearby leaf of their gate
+export PORT_SKEW_REPAIR = 1
+export PORT_SKEW_MOVE = 52
+export PORT_SKEW_TARGET = 30
+export PORT_SKEW_REACH = 25
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export MIN_CLK_ROUTING_LAYER = M4

@@ -1,14 +1,14 @@
-# slew and capacitance repair, or hold repair in one mode with the sign-off parasitics of both corners, on the
-# routed database
+# slew and capacitance repair on estimates, loads split off slow nets or hold repair in one mode with the sign-off
+# parasitics of both corners, on the routed database
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(HOLD_INPUT)
 set block [ord::get_db_block]
 remove_fillers
 
-# repair_design judges slew from its own wire estimates and ignores a read SPEF, so its session estimates from the
-# placement; the hold sessions read the sign-off parasitics
-if {$::env(ROUTED_REPAIR_DESIGN)} {
+# repair_design judges slew from its own wire estimates and repairs nothing on a read SPEF, so its session estimates
+# from the placement; the hold and split sessions read the sign-off parasitics
+if {$::env(ROUTED_REPAIR_DESIGN) == 1} {
   source $::env(LAYER_PARASITICS_FILE)
   estimate_parasitics -placement
 } else {
@@ -30,14 +30,53 @@ set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
+# a load that the sign-off parasitics put over the slew limit is driven through a buffer halfway along its wire,
+# because the routed wire's resistance, not the driver, sets its slew (upsizing the reset's port buffer of run S10 to
+# BUFx24 took 227.6 ps to 219.7)
+proc split_slow_loads {} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_R]
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set split 0
+  foreach line [split $text "\n"] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} continue
+    set load [sta::sta_to_db_pin [sta::find_pin $name]]
+    if {$load eq "NULL" || ![$load isInputSignal]} continue
+    set net [$load getNet]
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} continue
+    lassign [$driver getLocation] driver_x driver_y
+    lassign [[$load getInst] getLocation] load_x load_y
+    set buffer [odb::dbInst_create $block $master "slew_split_$split"]
+    set buffered [odb::dbNet_create $block "slew_split_${split}_net"]
+    $load disconnect
+    $load connect $buffered
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $buffered
+    $buffer setLocation [expr {($driver_x + $load_x) / 2}] [expr {($driver_y + $load_y) / 2}]
+    $buffer setPlacementStatus PLACED
+    puts "routed_repair: $name split from [$net getName] halfway from [$driver getName]"
+    incr split
+  }
+}
+
 set_dont_use $::env(DONT_USE_CELLS)
 # the estimates miss the routed wire's resistance on a long net, so nets past ROUTED_MAX_WIRE_LENGTH get repeaters
-if {$::env(ROUTED_REPAIR_DESIGN)} {
+if {$::env(ROUTED_REPAIR_DESIGN) == 1} {
   set length_limit {}
   if {[info exists ::env(ROUTED_MAX_WIRE_LENGTH)]} {
     set length_limit [list -max_wire_length $::env(ROUTED_MAX_WIRE_LENGTH)]
   }
   repair_design -slew_margin 20 -cap_margin 20 {*}$length_limit -verbose
+} elseif {$::env(ROUTED_REPAIR_DESIGN) == 2} {
+  split_slow_loads
 } else {
   repair_timing -hold -hold_margin $::env(HOLD_ECO_MARGIN) -max_buffer_percent 2 -verbose
 }

@@ -230,6 +230,36 @@ slice's and T12's figures are sign-off's; E1's and E2's are the flow's.
      - 0
      - \-
      - `S9 to S11 <qru_slice_s9.rst>`_
+   * - S10b
+     - slice
+     - S10 with repeaters on long nets in the routed repair, sign-off
+     - +30.8
+     - 0
+     - +7.0
+     - 0
+     - 0
+     - 5,997
+     - `S10b to S10d <qru_slice_s10_repair.rst>`_
+   * - S10c
+     - slice
+     - S10b with port registers moved off a late leaf, sign-off
+     - +30.8
+     - 0
+     - +7.0
+     - 0
+     - 0
+     - 5,997
+     - `S10b to S10d <qru_slice_s10_repair.rst>`_
+   * - S10d
+     - slice
+     - S10c with one slow load split on the sign-off parasitics, SIGNOFF PASS
+     - +30.7
+     - 0
+     - +7.0
+     - 0
+     - 0
+     - 5,997
+     - `S10b to S10d <qru_slice_s10_repair.rst>`_
    * - E1
      - slice ECO
      - rounding change on S10, routed, views

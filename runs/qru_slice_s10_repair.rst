@@ -64,3 +64,29 @@ S10c's layout and views unchanged.
      - OPEN (2 items)
      - OPEN (2 items)
      - electrical open, clocks pass
+
+S10d: the slow load split on the sign-off parasitics
+----------------------------------------------------
+
+The last pin, ``wire10041/A`` at 227.6 ps, is the new buffer's input on ``net77``, the reset port buffer's net with
+26.5 fF of wire from y = 39 to 90 um. The wire's resistance sets its slew, not the driver: in a session with the
+sign-off parasitics, upsizing ``input78`` from BUFx12 to BUFx16f and BUFx24 gave 221.7 ps and 219.7 ps, and
+``repair_design`` found the violation but changed nothing. The repair stage therefore has a second round: when the
+repaired database's own timing pass still finds a slew miss, each load over the limit is driven through a BUFx6f
+halfway between its driver and itself, the net is rerouted and the flow's final stage runs again::
+
+    routed_repair: wire10041/A split from net77 halfway from input78
+    [INFO DRT-0199]   Number of violations = 0.
+
+S10d was made by running that round by hand on S10c with S10c's sign-off parasitics, the same commands that the
+script runs after its first round. Its abstract is again the same file. The first run of ``signoff run`` on S10d
+failed only on the two pending rows that no longer matched a miss; with them removed::
+
+    PASS  clocks       10 of 10 items passed
+    PASS  electrical   14 of 14 items passed
+    PASS  slack        36 of 36 items passed
+    figures: ... setup_slack_ns=0.030689 hold_slack_ns=0.006979 ...
+    SIGNOFF PASS qru_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The figures are recorded in ``runs/signoff.csv``. Not run on S10d: the whole repair script from the flow's database
+in one go (its two rounds ran as S10c and, by hand, S10d), and ``make signoff``.

@@ -1,18 +1,18 @@
 name,figure,value
 qru_slice,bench_backsub_cycles,4300
 qru_slice,bench_update_cycles,25534
-qru_slice,cell_area_um2,5996.02
+qru_slice,cell_area_um2,5996.99
 qru_slice,core_area_um2,16968.6
 qru_slice,die_area_um2,17926.1
 qru_slice,excepted_endpoints,0
 qru_slice,exceptions,4
-qru_slice,hold_slack_ns,0.006967
+qru_slice,hold_slack_ns,0.006979
 qru_slice,period_ns,1.176
-qru_slice,power_mw,27.7582
-qru_slice,setup_slack_ns,0.03083
+qru_slice,power_mw,27.7589
+qru_slice,setup_slack_ns,0.030689
 qru_slice,synth_cells,40847
 qru_slice,timed_endpoints,20360
-qru_slice,wire_length_um,231017
+qru_slice,wire_length_um,231049
 qru_top,bench_backsub_cycles,4299
 qru_top,bench_update_cycles,25534
 qru_top,cell_area_um2,6350.7

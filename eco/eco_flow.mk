@@ -8,11 +8,13 @@ ECO_WORK ?= build/$(ECO_LEVEL)_eco
 ECO_NETLIST ?= $(ECO_WORK)/results/1_synth.odb
 ECO_REGISTERS ?= $(if $(filter qru_top,$(ECO_LEVEL)),$(TOP_ECO_REGISTERS),$(SLICE_ECO_REGISTERS))
 SLICE_ECO_REGISTERS := lane/r_out* lane/x_out* lane/overflow* lane/half_rate.round_*
-TOP_ECO_REGISTERS := u_backsub.f1_tiny* u_backsub.tiny_diagonal* u_backsub.overflow* u_backsub.recent?0?* \
+# names keep their escapes (u_backsub.recent\[0\]\[3\]$_SDFFCE_PP0P_), so each ? stands for one character of them
+TOP_ECO_REGISTERS := u_backsub.f1_tiny* u_backsub.tiny_diagonal* u_backsub.overflow* u_backsub.recent??0??* \
 	u_core_registers.response_data*
 # the top's ECO revision carries the slice's
-ECO_FLOW_ARGS ?= $(if $(filter qru_top,$(ECO_LEVEL)),SLICE_VIEWS=$(CURDIR)/build/qru_slice_eco/views \
-	SLICE_GDS=$(CURDIR)/build/qru_slice_eco/results/6_final.gds)
+ECO_SLICE ?= build/qru_slice_eco
+ECO_FLOW_ARGS ?= $(if $(filter qru_top,$(ECO_LEVEL)),SLICE_VIEWS=$(CURDIR)/$(ECO_SLICE)/views \
+	SLICE_GDS=$(CURDIR)/$(ECO_SLICE)/results/6_final.gds)
 ECO_SOURCE_COMMIT ?=
 
 ECO_SOURCE := $(ECO_WORK)/source
@@ -31,7 +33,7 @@ else
 eco_verilog = $$(ls $(CURDIR)/$(ECO_SOURCE)/rtl/*.sv | grep -v '/qru_slice\.sv$$' | sort | tr '\n' ' ')
 endif
 
-.PHONY: eco eco-source eco-synth eco-place eco-route eco-final eco-views eco-report
+.PHONY: eco eco-source eco-synth eco-place eco-route eco-final eco-views eco-report eco-scan-flush
 
 eco: eco-views eco-report
 
@@ -63,13 +65,26 @@ $(ECO_RESULTS)/5_eco_place.odb: $(ECO_NETLIST) $(ECO_BASE) $(ECO_SCRIPTS)/eco_pl
 	$(ECO_RUN) RUN_SCRIPT=$(ECO_SCRIPTS)/eco_place.tcl RUN_LOG_NAME_STEM=5_eco_place
 
 # 3: detailed route, antennas, fill
-# a stop on DRT-1231 is retried once with the pins it names cleared as well
+# a stop on DRT-1231 names a pin whose net kept its wires. that net loses them too and the route starts again, up to
+# ECO_ROUTE_ATTEMPTS runs in all, with the names of every stop kept in a file because make would expand their
+# dollar signs. ECO_REROUTE names nets to clear from the first run, and "all" clears every signal wire
+ECO_ROUTE_ATTEMPTS ?= 3
+ECO_REROUTE ?=
+ECO_REROUTE_LIST := $(ECO_RESULTS)/eco_reroute.txt
+
 eco-route: $(ECO_RESULTS)/5_route.odb
 
 $(ECO_RESULTS)/5_route.odb: $(ECO_RESULTS)/5_eco_place.odb $(ECO_SCRIPTS)/eco_route.tcl
-	$(ECO_RUN) RUN_SCRIPT=$(ECO_SCRIPTS)/eco_route.tcl RUN_LOG_NAME_STEM=5_eco_route || \
-	{ pins=$$(sed -n 's/.*DRT-1231\] Pin \([^ ]*\) does not have access point.*/\1/p' $(ECO_WORK)/logs/5_eco_route.log | sort -u); \
-	  test -n "$$pins" && $(ECO_RUN) RUN_SCRIPT=$(ECO_SCRIPTS)/eco_route.tcl RUN_LOG_NAME_STEM=5_eco_route_again ECO_REROUTE="$$pins"; }
+	rm -f $(ECO_REROUTE_LIST)
+	$(if $(ECO_REROUTE),printf '%s\n' $(ECO_REROUTE) > $(ECO_REROUTE_LIST))
+	attempt=1; stem=5_eco_route; \
+	while ! $(ECO_RUN) RUN_SCRIPT=$(ECO_SCRIPTS)/eco_route.tcl RUN_LOG_NAME_STEM=$$stem \
+	    ECO_REROUTE_LIST=$(abspath $(ECO_REROUTE_LIST)); do \
+	  pins=$$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(ECO_WORK)/logs/$$stem.log); \
+	  if [ -z "$$pins" ] || [ $$attempt -ge $(ECO_ROUTE_ATTEMPTS) ]; then exit 1; fi; \
+	  printf '%s\n' "$$pins" >> $(ECO_REROUTE_LIST); \
+	  attempt=$$((attempt + 1)); stem=5_eco_route_$$attempt; \
+	done
 
 # 4: the flow's own final stage and GDS, then the views one corner a session
 eco-final: $(ECO_RESULTS)/6_final.gds
@@ -94,3 +109,14 @@ eco-report: $(ECO_RESULTS)/6_final.gds
 	    ECO_DATABASE=$(CURDIR)/$(ECO_RESULTS)/6_final.odb || exit 1; \
 	done
 	cat $(ECO_WORK)/reports/eco_timing.txt
+
+# scan flush of the ECO's final netlist on the chains that stage 2 traced, the top with the slices of ECO_SLICE
+eco-scan-flush: $(ECO_RESULTS)/6_final.gds
+ifeq ($(ECO_LEVEL),qru_top)
+	$(MAKE) --no-print-directory scan-flush SCAN_FLUSH_LEVELS=top SIM_CHECKS_DIR=$(ECO_WORK)/sim_checks \
+	  TOP_NETLIST=$(ECO_RESULTS)/6_final.v TOP_SCAN_CHAINS=$(ECO_RESULTS)/scan_chains.txt \
+	  SLICE_NETLIST=$(ECO_SLICE)/results/6_final.v SLICE_SCAN_CHAINS=$(ECO_SLICE)/results/scan_chains.txt
+else
+	$(MAKE) --no-print-directory scan-flush SCAN_FLUSH_LEVELS=slice SIM_CHECKS_DIR=$(ECO_WORK)/sim_checks \
+	  SLICE_NETLIST=$(ECO_RESULTS)/6_final.v SLICE_SCAN_CHAINS=$(ECO_RESULTS)/scan_chains.txt
+endif

@@ -4,7 +4,7 @@ Runs
 Every run that decided something is listed here. Slack is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and
 35 ps setup uncertainty, hold at the fast corner with 8 ps. Area is standard-cell area without taps. A dash means
 the run did not reach that figure. DRC is the detailed router's violation count at its last iteration. From run S9 the
-slice's and T12's figures are sign-off's; E1's and E2's are the flow's.
+slice's and T12's figures are sign-off's; E1's to E3's are the flow's.
 
 .. list-table::
    :header-rows: 1
@@ -280,6 +280,16 @@ slice's and T12's figures are sign-off's; E1's and E2's are the flow's.
      - 0
      - \-
      - `E1 and E2 <qru_slice_eco.rst>`_
+   * - E3
+     - slice ECO
+     - rounding change on S10 after its routed repair, proven reuse, routed, views
+     - +26.8
+     - 0
+     - +4.3
+     - \-
+     - 0
+     - \-
+     - `E3 <qru_slice_eco.rst>`_
    * - T12
      - top
      - GDS and sign-off without repair after global route; RTL of 1a7b07b, S9's views

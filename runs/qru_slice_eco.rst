@@ -1,5 +1,5 @@
-qru_slice ECO runs E1 and E2: round half to even in the update lane
-===================================================================
+qru_slice ECO runs E1 to E3: round half to even in the update lane
+==================================================================
 
 Run E1 applied the first late change (``eco/qru_slice_rounding.patch``) to the routed base of run S10, with the
 ECO stages of ``eco/eco_flow.mk`` (``make eco ECO_LEVEL=qru_slice``) on 4 threads. The base's RTL, scripts and
@@ -120,3 +120,142 @@ The detailed router ended with no violation. Slack, as for E1 with the flow's SD
 The output stage keeps 270.7 ps of setup at SS after the change, more than the 175 ps kept for it, because the
 copied output stage is new logic of its own rather than the base's. The design's worst hold at FF fell to 0.9 ps,
 below the 4 to 6 ps that timing in the hierarchy costs.
+
+E3
+--
+
+Run E3 applied the change to the routed base of run S10 after its routed repair, on 4 threads, with a new stage 2.
+E2's three misses had these causes:
+
+- Cells added. Without reuse the copy followed every cone back to registers, and with reuse by simulation word
+  alone (E1) one reused net computed the saturation test before rounding.
+- Slew. E2's worst new pin, ``eco_cell_416/A2`` at 261.7 ps, was a copied output select of ``x_out[6]`` at
+  x = 113 um, driven by a copied INVx1 of the register's output 43 um away (15.6 fF of wire). The copy keeps the
+  drive strengths of synthesis and was not repaired.
+- Port buffers. The copy mapped a port to the port's own net.
+
+Stage 2 now takes a routed net of the base in place of a new net only once ``sat -prove`` in yosys has shown the two
+cones equal over the shared register outputs and ports. A pair that differs, is undecided within 60 s or has more
+than 20,000 gates is refused. Each proof is listed in ``reports/eco_reuse.txt``, and the stage reuses unless
+ECO_REUSE is 0. Where the new synthesis restructured the selects in front of ``r_out`` and ``x_out``, an input pin
+of the base's cone is cut over to a copied net of the new cone, the cheapest one with which every endpoint the pin
+reaches takes its new word in simulation, and the cut is kept only once those endpoints are proven. Every changed
+endpoint is then proven again, and the stage stops on one that is not. The new nets get ``repair_design`` with 20%
+slew and load margin on placement estimates, with the base held but for the loads of the new nets. A copied gate
+that reads an input port joins the net behind the port's buffer chain (``net77`` for ``rst_n``).
+
+::
+
+    eco: 47 changed endpoints proven equal to the new netlist
+    eco: all 5402 endpoints match the new netlist in simulation
+    eco: 1 base gates kept and rewired, 37 base pins cut over to copies
+    eco: 37 nets of the base reused; proofs of candidates: 76 proven, 7 differ, 0 undecided
+    eco: 215 cells added (6 registers, 4 by repair), 40 gates swept, 0 registers removed
+    eco: 0 of 46478 base instances moved (limit 464)
+    eco: 335 nets to route
+
+Among the seven refused pairs is the saturation test of E1. The repair resized one base buffer, ``lane/place5490``
+(BUFx2 to BUFx3), whose output the copy reads. The detailed router ended with no violation and no antenna
+violation. Slack with the flow's SDC, one corner a session (``make eco-report``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 17 17 18 18
+
+   * - Figure (ps)
+     - base, SS
+     - E3, SS
+     - base, FF
+     - E3, FF
+   * - setup into the changed and new registers, sign-off uncertainty
+     - 242.0
+     - 229.6
+     - 385.6
+     - 400.1
+   * - hold into the changed and new registers
+     - 73.6
+     - 73.4
+     - 22.4
+     - 24.2
+   * - worst setup of the design, flow SDC
+     - 28.1
+     - 26.8
+     - 202.7
+     - 201.8
+   * - worst hold of the design
+     - 37.1
+     - 37.1
+     - 8.8
+     - 4.3
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Figure
+     - E2
+     - E3
+     - Goal
+   * - cells added
+     - 437
+     - 215
+     - 180
+   * - gates swept
+     - 156
+     - 40
+     -
+   * - base instances moved
+     - 0
+     - 0
+     - 464
+   * - nets routed
+     - 604
+     - 335
+     -
+   * - new pins over the slew limit at SS, routed
+     - 7
+     - 1
+     - 0
+   * - new cells on a port's own net
+     - 1
+     - 0
+     - 0
+
+Slew was read at SS from the routed database and its SPEF with the flow's SDC. The base's ``wire10041/A`` fell
+from 250.4 ps to 211.6 ps once ``net77`` was routed again, and the copied reset gate ``eco_cell_82`` on the same
+net reads 203.1 ps at its pin B. Every other pin of a new cell's net is below 200 ps. A trial that moved that gate
+to the nearest net of the reset's buffer tree kept every new pin below 200 ps, but it put the gate behind
+``wire10041`` and left ``lane/overflow`` 115.8 ps of setup with the sign-off uncertainty, so the gate stays on
+``net77``.
+
+The 215 cells added are these:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Function
+     - Cells
+   * - new registers (guard, sticky, ``sum_1[3:0]``)
+     - 6
+   * - carry-save bits into ``sum_1[3:0]``
+     - 15
+   * - guard bit, on the base's carries
+     - 2
+   * - sticky bit, the low 18-bit sum and the OR of its 17 low bits
+     - 64
+   * - increment and saturation of ``total_2[40:18]``
+     - 64
+   * - overflow
+     - 3
+   * - selects copied for a single output register (8 bits of ``x_out``, 6 of ``r_out``)
+     - 57
+   * - repair buffers
+     - 4
+
+With a cut for every output register the copy would need about 158 cells. The sticky bit as synthesized is an
+adder, and a carry-free zero test of the low sum (``a ^ b`` against ``(a | b) << 1``) would take about 40 gates,
+which puts the floor of this change near 135 cells. Both need more than stage 2 does now, so the goal of 180 is
+still missed.
+
+Sign-off (``signoff run signoff/qru_slice_eco.toml``), the ECO bench and the scan flush were not run on E3.

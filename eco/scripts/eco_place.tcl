@@ -302,20 +302,157 @@ dict for {endpoint word} [endpoint_words $new_netlist] {
   dict set new_words [list [own [lindex $endpoint 0]] [lindex $endpoint 1]] $word
 }
 
-# nets of the base netlist that survive in the routed base under the same name and driver, by word, for reuse only
-# when ECO_REUSE is 1: equal words over random cycles do not prove equal functions, and on run E1 a reused net left
-# the lane's overflow flag different from the patched synthesis in sign-off's equivalence check
+# routed nets of the base by word, as candidates for reuse; a candidate is taken only once a SAT proof has shown
+# it equal to the new net over the shared registers and ports (on run E1 reuse by word alone left lane.overflow
+# different from the patched synthesis, because two nets differed only where rounding crosses the bound)
+foreach inst [$block getInsts] {
+  if {[regexp {^(.*/)?_[0-9]+_$} [$inst getName]]} {
+    set alias($block,[$inst getName]) [$inst getName]
+  }
+}
+set reuse [expr {![env_var_equals ECO_REUSE 0]}]
 set reusable [dict create]
-foreach net [expr {[env_var_equals ECO_REUSE 1] ? [$base_netlist getNets] : {}}] {
+foreach net [expr {$reuse ? [$block getNets] : {}}] {
+  if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
   set driver [net_driver $net]
   if {$driver eq "" || [is_boundary [[$driver getInst] getMaster]]} continue
-  set own_net [$block findNet [$net getName]]
-  if {$own_net eq "NULL" || [$own_net getSigType] eq "CLOCK"} continue
-  set own_driver [net_driver $own_net]
-  if {$own_driver eq "" || [[$own_driver getInst] getName] ne [[$driver getInst] getName]} continue
   set word [net_word $net]
   if {$word == 0 || $word == $mask} continue
-  dict set reusable $word [$net getName]
+  dict lappend reusable $word $net
+}
+
+# liberty function of an output pin as a verilog expression over the given input wires
+proc function_text {master pin wires} {
+  set port [[sta::find_liberty_cell $master] find_liberty_port $pin]
+  set text ""
+  foreach token [regexp -all -inline {[A-Za-z_][A-Za-z0-9_]*|[^A-Za-z_]+} [$port function]] {
+    if {$token eq "VDD"} {
+      append text "1'b1"
+    } elseif {$token eq "VSS"} {
+      append text "1'b0"
+    } elseif {[regexp {^[A-Za-z_]} $token]} {
+      append text [dict get $wires $token]
+    } else {
+      regsub -all {\m1\M} [string map {! ~ * & + |} $token] {1'b1} token
+      regsub -all {\m0\M} $token {1'b0} token
+      append text $token
+    }
+  }
+  return $text
+}
+
+# a cone as verilog assignments back to registers and ports, whose names are shared by both netlists
+proc cone_wire {net} {
+  if {$net eq "NULL"} {
+    return "1'b0"
+  }
+  if {[dict exists $::cone_wires $net]} {
+    return [dict get $::cone_wires $net]
+  }
+  set port [input_port $net]
+  set driver [net_driver $net]
+  if {$port ne ""} {
+    set wire [cone_leaf "port [$port getName]"]
+  } elseif {$driver eq ""} {
+    set wire "1'b0"
+  } elseif {[is_boundary [[$driver getInst] getMaster]]} {
+    set wire [cone_leaf "register [boundary_name [$driver getInst]] [[$driver getMTerm] getName]"]
+  } else {
+    if {[incr ::cone_gates] > $::cone_limit} {
+      error "cone over $::cone_limit gates"
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    set pin [[$driver getMTerm] getName]
+    set wires [dict create]
+    foreach input [lindex [cell_function $master $pin] 1] {
+      if {$input ni {VDD VSS}} {
+        dict set wires $input [cone_wire [[$inst findITerm $input] getNet]]
+      }
+    }
+    set wire "g[incr ::cone_count]"
+    lappend ::cone_lines "  wire $wire = [function_text $master $pin $wires];"
+  }
+  dict set ::cone_wires $net $wire
+  return $wire
+}
+
+proc cone_leaf {name} {
+  if {![dict exists $::cone_leaves $name]} {
+    dict set ::cone_leaves $name "leaf[dict size $::cone_leaves]"
+  }
+  return [dict get $::cone_leaves $name]
+}
+
+# proof that a routed net of the base equals a net of the new netlist; a failed, undecided or timed-out proof
+# refuses the pair
+set cone_limit 20000
+set proof_dir $::env(OBJECTS_DIR)/eco_proofs
+file mkdir $proof_dir
+set proof_log [open $::env(REPORTS_DIR)/eco_reuse.txt w]
+set proofs [dict create]
+set proof_files 0
+array set proof_count {proven 0 differ 0 undecided 0}
+
+proc proven_equal {base_net new_net {again 0}} {
+  set key [list $base_net $new_net]
+  if {!$again && [dict exists $::proofs $key]} {
+    return [dict get $::proofs $key]
+  }
+  set ::cone_wires [dict create]
+  set ::cone_leaves [dict create]
+  set ::cone_lines {}
+  set ::cone_gates 0
+  set result undecided
+  if {[catch {
+    set base_wire [cone_wire $base_net]
+    set new_wire [cone_wire $new_net]
+  } message]} {
+    set detail $message
+  } else {
+    set file $::proof_dir/pair[incr ::proof_files].v
+    set stream [open $file w]
+    set ports [lmap leaf [dict values $::cone_leaves] {set leaf "input $leaf"}]
+    puts $stream "module pair([join [concat $ports {{output diff}}] {, }]);"
+    puts $stream [join $::cone_lines \n]
+    puts $stream "  assign diff = $base_wire ^ $new_wire;\nendmodule"
+    close $stream
+    set yosys [expr {[info exists ::env(YOSYS_EXE)] ? $::env(YOSYS_EXE) : "yosys"}]
+    set failed [catch {exec $yosys -q -l $file.log -p "read_verilog $file; sat -prove diff 0 -verify -timeout 60 pair"} output]
+    set text ""
+    if {[file exists $file.log]} {
+      set stream [open $file.log]
+      set text [read $stream]
+      close $stream
+    }
+    if {!$failed && [string match "*no model found: SUCCESS!*" $text]} {
+      set result proven
+    } elseif {[string match "*model found: FAIL!*" $text]} {
+      set result differ
+    }
+    set detail "[dict size $::cone_leaves] leaves, $::cone_gates gates, [file tail $file]"
+  }
+  incr ::proof_count($result)
+  puts $::proof_log [list $result [$base_net getName] [$new_net getName] $detail]
+  dict set ::proofs $key [expr {$result eq "proven"}]
+  return [dict get $::proofs $key]
+}
+
+# the first candidate of the new net's word that is proven equal, or none
+proc reused_net {net} {
+  set word [net_word $net]
+  if {![dict exists $::reusable $word]} {
+    return ""
+  }
+  set candidates [lsort -integer -index 0 [lmap candidate [dict get $::reusable $word] {
+    list [llength [$candidate getITerms]] $candidate
+  }]]
+  foreach candidate [lmap pair [lrange $candidates 0 2] {lindex $pair 1}] {
+    if {[proven_equal $candidate $net]} {
+      return $candidate
+    }
+  }
+  return ""
 }
 
 # changed endpoints: a new word, a new register, or a register named by the patch
@@ -467,7 +604,8 @@ proc output_net_of {inst} {
   return ""
 }
 
-# copy of a new-netlist net into the base, gate by gate back to registers and ports
+# copy of a new-netlist net into the base, gate by gate back to registers and ports; synthesis's buffers are
+# skipped, and the repair below buffers what the placed copy needs
 proc copied_net {net} {
   if {$net eq "NULL"} {
     return ""
@@ -487,9 +625,10 @@ proc copied_net {net} {
       utl::error FLW 702 "[[$driver getInst] getName] is in neither the base nor the changed registers"
     }
     set own [output_net [$inst findITerm [[$driver getMTerm] getName]]]
-  } elseif {[dict exists $::reusable [net_word $net]]} {
-    set own [$::block findNet [dict get $::reusable [net_word $net]]]
+  } elseif {[set own [reused_net $net]] ne ""} {
     incr ::reused
+  } elseif {[regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+    set own [copied_net [[lindex [signal_iterms [$driver getInst] input] 0] getNet]]
   } else {
     set source [$driver getInst]
     set copy [odb::dbInst_create $::block [$::db findMaster [[$source getMaster] getName]] [unique_name cell]]
@@ -511,21 +650,310 @@ proc copied_net {net} {
   return $own
 }
 
+# a base gate whose output serves only a changed pin is kept and rewired wherever the new netlist has a gate of
+# the same function there, so that the copy starts below the unchanged muxes and reset gates of the output stage
+proc output_functions {inst} {
+  set key {}
+  foreach iterm [signal_iterms $inst output] {
+    set pin [[$iterm getMTerm] getName]
+    lappend key $pin [[[sta::find_liberty_cell [[$inst getMaster] getName]] find_liberty_port $pin] function]
+  }
+  return $key
+}
+
+proc only_load {net load} {
+  if {[llength [$net getBTerms]]} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal] && $iterm ne $load} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc same_function {base_net new_net} {
+  expr {$base_net ne "NULL" && $new_net ne "NULL" && [net_word $base_net] == [net_word $new_net]
+    && [proven_equal $base_net $new_net]}
+}
+
+set rewired 0
+proc rewire {base_net new_net load} {
+  if {$base_net eq "NULL" || $new_net eq "NULL" || [info exists ::copied($new_net)] || [input_port $new_net] ne ""
+      || [$base_net getSigType] ne "SIGNAL" || ![only_load $base_net $load]} {
+    return 0
+  }
+  set base_driver [net_driver $base_net]
+  set new_driver [net_driver $new_net]
+  if {$base_driver eq "" || $new_driver eq ""} {
+    return 0
+  }
+  set base_inst [$base_driver getInst]
+  set new_inst [$new_driver getInst]
+  if {[is_boundary [$base_inst getMaster]] || [is_boundary [$new_inst getMaster]] || [$base_inst isDoNotTouch]
+      || [dict exists $::new_names [$base_inst getName]] || [llength [signal_iterms $base_inst output]] != 1
+      || [[$base_driver getMTerm] getName] ne [[$new_driver getMTerm] getName]
+      || [output_functions $base_inst] ne [output_functions $new_inst]} {
+    return 0
+  }
+  set ::copied($new_net) $base_net
+  foreach iterm [signal_iterms $base_inst input] {
+    set base_input [$iterm getNet]
+    set new_input [[$new_inst findITerm [[$iterm getMTerm] getName]] getNet]
+    if {[same_function $base_input $new_input] || [rewire $base_input $new_input $iterm]} continue
+    set input [copied_net $new_input]
+    touch $base_input
+    if {$base_input ne "NULL"} {
+      lappend ::released [$base_input getName]
+      $iterm disconnect
+    }
+    if {$input ne ""} {
+      $iterm connect $input
+      touch $input
+    }
+  }
+  touch $base_net
+  incr ::rewired
+  return 1
+}
+
+# where the new netlist restructured the gates next to a register, the base's own gates can still serve: an input
+# pin of the endpoint's cone is cut over to a copied net of the new cone when every endpoint that the pin reaches
+# then takes its new word, and the cut stays only once those endpoints are proven
+proc fanout_of {net} {
+  set nets [dict create]
+  set ends {}
+  set front [list $net]
+  while {[llength $front]} {
+    set front [lassign $front net]
+    if {[dict exists $nets $net]} continue
+    dict set nets $net 1
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT"} {
+        lappend ends [list "" [$bterm getName]]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {[is_boundary [$inst getMaster]]} {
+        if {[[$iterm getMTerm] getSigType] ne "CLOCK"} {
+          lappend ends [list [$inst getName] [[$iterm getMTerm] getName]]
+        }
+        continue
+      }
+      foreach output [signal_iterms $inst output] {
+        if {[$output getNet] ne "NULL"} {
+          lappend front [$output getNet]
+        }
+      }
+    }
+  }
+  return [list $nets [lsort -unique $ends]]
+}
+
+proc trial_word {net fanout} {
+  if {$net eq "NULL" || ![dict exists $fanout $net]} {
+    return [net_word $net]
+  }
+  if {[info exists ::trial($net)]} {
+    return $::trial($net)
+  }
+  set driver [net_driver $net]
+  set inst [$driver getInst]
+  lassign [cell_function [[$inst getMaster] getName] [[$driver getMTerm] getName]] function inputs
+  set values {}
+  foreach input $inputs {
+    set iterm [$inst findITerm $input]
+    if {$iterm eq $::cut_pin} {
+      lappend values $::cut_word
+    } else {
+      lappend values [trial_word [$iterm getNet] $fanout]
+    }
+  }
+  set ::trial($net) [$function {*}$values]
+  return $::trial($net)
+}
+
+proc endpoint_net {block end} {
+  lassign $end name pin
+  if {$name eq ""} {
+    return [[$block findBTerm $pin] getNet]
+  }
+  if {$block eq $::new_netlist} {
+    return [[[netlist_inst $name] findITerm $pin] getNet]
+  }
+  return [[[$block findInst $name] findITerm $pin] getNet]
+}
+
+# input pins of the gates in a cone, nearest first, and the nets of a cone
+proc cone_pins {net depth} {
+  set pins {}
+  set seen [dict create]
+  set level [list $net]
+  for {set step 0} {$step < $depth && [llength $level]} {incr step} {
+    set next {}
+    foreach net $level {
+      if {$net eq "NULL" || [dict exists $seen $net]} continue
+      dict set seen $net 1
+      set driver [net_driver $net]
+      if {$driver eq "" || [input_port $net] ne "" || [is_boundary [[$driver getInst] getMaster]]
+          || [llength [signal_iterms [$driver getInst] output]] != 1} continue
+      foreach iterm [signal_iterms [$driver getInst] input] {
+        lappend pins $iterm
+        lappend next [$iterm getNet]
+      }
+    }
+    set level $next
+  }
+  return $pins
+}
+
+proc cone_nets {net depth} {
+  set found [list $net]
+  foreach iterm [cone_pins $net $depth] {
+    if {[$iterm getNet] ne "NULL" && [$iterm getNet] ni $found} {
+      lappend found [$iterm getNet]
+    }
+  }
+  return $found
+}
+
+set cut_done [dict create]
+set cuts 0
+set cut_pin ""
+set cut_word 0
+# whether a net's cone reads any of the given nets, which a cut into them would close into a loop
+proc feeds_from {net nets} {
+  set seen [dict create]
+  set front [list $net]
+  while {[llength $front]} {
+    set front [lassign $front net]
+    if {$net eq "NULL" || [dict exists $seen $net]} continue
+    if {[dict exists $nets $net]} {
+      return 1
+    }
+    dict set seen $net 1
+    set driver [net_driver $net]
+    if {$driver eq "" || [is_boundary [[$driver getInst] getMaster]]} continue
+    foreach iterm [signal_iterms [$driver getInst] input] {
+      lappend front [$iterm getNet]
+    }
+  }
+  return 0
+}
+
+# gates that copying a net would add, counting nets already copied or with a reuse candidate as free
+proc copy_cost {net} {
+  if {$net eq "NULL" || [dict exists $::cost_seen $net] || [info exists ::copied($net)]} {
+    return 0
+  }
+  dict set ::cost_seen $net 1
+  set driver [net_driver $net]
+  if {$driver eq "" || [input_port $net] ne "" || [is_boundary [[$driver getInst] getMaster]]
+      || [dict exists $::reusable [net_word $net]]} {
+    return 0
+  }
+  set cost [expr {[regexp {^BUF} [[[$driver getInst] getMaster] getName]] ? 0 : 1}]
+  foreach iterm [signal_iterms [$driver getInst] input] {
+    incr cost [copy_cost [$iterm getNet]]
+  }
+  return $cost
+}
+
+# every pin and net that fits is weighed by the gates its copy adds, and the cheapest proven one is taken
+proc cut_over {term new_net} {
+  set new_cone [cone_nets $new_net 6]
+  set options {}
+  set depth 0
+  foreach pin [cone_pins [$term getNet] 4] {
+    incr depth
+    set old [$pin getNet]
+    if {$old eq "NULL" || [$old getSigType] ne "SIGNAL"} continue
+    set output [[lindex [signal_iterms [$pin getInst] output] 0] getNet]
+    if {$output eq "NULL"} continue
+    lassign [fanout_of $output] fanout ends
+    set fits [llength $ends]
+    foreach end $ends {
+      if {$end ni $::changed || [dict exists $::cut_done $end]} {
+        set fits 0
+      }
+    }
+    if {!$fits} continue
+    foreach candidate $new_cone {
+      set ::cut_word [net_word $candidate]
+      if {$::cut_word == [net_word $old]} continue
+      set ::cut_pin $pin
+      array unset ::trial
+      set fits 1
+      foreach end $ends {
+        if {[trial_word [endpoint_net $::block $end] $fanout] != [dict get $::new_words $end]} {
+          set fits 0
+          break
+        }
+      }
+      set ::cut_pin ""
+      if {$fits} {
+        set ::cost_seen [dict create]
+        lappend options [list [copy_cost $candidate] [expr {-$depth}] $pin $candidate $fanout $ends]
+      }
+    }
+  }
+  foreach option [lsort -integer -index 0 [lsort -integer -index 1 $options]] {
+    lassign $option cost depth pin candidate fanout ends
+    set old [$pin getNet]
+    set copy [copied_net $candidate]
+    if {$copy eq "" || [feeds_from $copy $fanout]} continue
+    $pin disconnect
+    $pin connect $copy
+    set fits 1
+    foreach end $ends {
+      if {![proven_equal [endpoint_net $::block $end] [endpoint_net $::new_netlist $end] 1]} {
+        set fits 0
+        break
+      }
+    }
+    if {!$fits} {
+      $pin disconnect
+      $pin connect $old
+      lappend ::released [$copy getName]
+      continue
+    }
+    touch $old
+    touch $copy
+    lappend ::released [$old getName]
+    foreach net [dict keys $fanout] {
+      unset -nocomplain ::signature($net)
+    }
+    foreach end $ends {
+      dict set ::cut_done $end 1
+    }
+    incr ::cuts
+    return 1
+  }
+  return 0
+}
+
 # changed endpoints move to their copied cones; the nets they leave are swept below
 set released {}
 foreach endpoint $changed {
   lassign $endpoint name pin
   if {$name eq ""} {
-    set net [copied_net [[$new_netlist findBTerm $pin] getNet]]
+    set new_net [[$new_netlist findBTerm $pin] getNet]
     set term [$block findBTerm $pin]
   } else {
-    set net [copied_net [[[netlist_inst $name] findITerm $pin] getNet]]
+    set new_net [[[netlist_inst $name] findITerm $pin] getNet]
     set term [[$block findInst $name] findITerm $pin]
     if {$term eq "NULL"} {
       utl::error FLW 707 "$name has no pin $pin in the base"
     }
   }
+  if {[dict exists $cut_done $endpoint]} continue
   set old [$term getNet]
+  if {$reuse && $name ne "" && ([same_function $old $new_net] || [rewire $old $new_net $term]
+      || [cut_over $term $new_net])} continue
+  set net [copied_net $new_net]
   if {$old eq $net} continue
   touch $old
   if {$old ne "NULL"} {
@@ -621,6 +1049,53 @@ proc distance {inst point} {
   lassign [$inst getLocation] x y
   lassign $point px py
   return [expr {abs($x - $px) + abs($y - $py)}]
+}
+
+# chains of the base, from its own listing or traced from the scan inputs before any flop joins them
+proc clock_port {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set step 0} {$step < 100 && $net ne "NULL"} {incr step} {
+    if {[input_port $net] ne ""} {
+      return [[input_port $net] getName]
+    }
+    set driver [net_driver $net]
+    if {$driver eq ""} break
+    set driver_inst [$driver getInst]
+    set next [$driver_inst findITerm CLK]
+    if {$next eq "NULL"} {
+      set next [$driver_inst findITerm A]
+    }
+    if {$next eq "NULL"} break
+    set net [$next getNet]
+  }
+  return ""
+}
+
+set base_chain_lines {}
+if {[file exists $base_dir/scan_chains.txt]} {
+  set stream [open $base_dir/scan_chains.txt]
+  set base_chain_lines [split [string trim [read $stream]] \n]
+  close $stream
+} else {
+  foreach bterm [lsort -dictionary [lmap bterm [$block getBTerms] {$bterm getName}]] {
+    if {![string match scan_in* $bterm]} continue
+    set net [[$block findBTerm $bterm] getNet]
+    set length 0
+    set clock ""
+    while 1 {
+      lassign [chain_successor $net] kind next
+      if {$kind ne "iterm" || $length > 100000} break
+      if {$clock eq ""} {
+        set clock [clock_port [$next getInst]]
+      }
+      incr length
+      set net [[[$next getInst] findITerm QN] getNet]
+    }
+    if {$kind ne "bterm"} {
+      utl::error FLW 714 "base chain from $bterm breaks after $length flops"
+    }
+    lappend base_chain_lines [list $bterm [$next getName] $clock $length]
+  }
 }
 
 # new flops: the clock leaf of the nearest register on the same clock, and the chain behind the nearest scan flop
@@ -767,18 +1242,78 @@ while {[llength $work]} {
   }
   incr swept
 }
+
+# the copy keeps synthesis's drive strengths and no buffers, so the new nets are repaired for slew and load with
+# 20% margin on placement estimates. nets without a new pin are held, and so is every base cell but the loads of
+# the free nets, because the resizer cannot buffer in front of a held load pin (RSZ-3006)
+read_sdc $base_dir/6_final.sdc
+source $::env(LAYER_PARASITICS_FILE)
+estimate_parasitics -placement
+set_dont_use $::env(DONT_USE_CELLS)
+set held {}
+set free_cells [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net isDoNotTouch]} continue
+  set free 0
+  foreach iterm [$net getITerms] {
+    if {[dict exists $new_names [[$iterm getInst] getName]]} {
+      set free 1
+      break
+    }
+  }
+  if {$free} {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        dict set free_cells [[$iterm getInst] getName] 1
+      }
+    }
+  } else {
+    $net setDoNotTouch 1
+    lappend held $net
+  }
+}
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [[$inst getMaster] getName]
+  if {![dict exists $free_cells [$inst getName]] && ![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    lappend held $inst
+  }
+}
+set length_limit {}
+if {[info exists ::env(ROUTED_MAX_WIRE_LENGTH)]} {
+  set length_limit [list -max_wire_length $::env(ROUTED_MAX_WIRE_LENGTH)]
+}
+repair_design -slew_margin 20 -cap_margin 20 {*}$length_limit -verbose
+foreach object $held {
+  $object setDoNotTouch 0
+}
+set repair_buffers 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} {
+    lappend new_cells $inst
+    dict set new_names $name 1
+    incr repair_buffers
+  } elseif {![dict exists $new_names $name] && [dict get $before $name] ne [[$inst getMaster] getName]} {
+    utl::warn FLW 712 "base cell $name resized from [dict get $before $name] to [[$inst getMaster] getName]"
+  }
+}
+foreach inst $new_cells {
+  foreach iterm [$inst getITerms] {
+    touch [$iterm getNet]
+  }
+}
+report_check_types -max_slew -max_capacitance -violators
+
 # the patched base must now match the new netlist at every endpoint, under the same patterns
+array unset signature
 foreach inst [$block getInsts] {
   if {[regexp {^(.*/)?_[0-9]+_$} [$inst getName]]} {
     set alias($block,[$inst getName]) [$inst getName]
   }
 }
-set scan_outputs {}
-set base_chains [open $base_dir/scan_chains.txt]
-foreach line [split [string trim [read $base_chains]] \n] {
-  lappend scan_outputs [lindex $line 1]
-}
-close $base_chains
+set scan_outputs [lmap line $base_chain_lines {lindex $line 1}]
 set mismatches {}
 dict for {endpoint word} $new_words {
   lassign $endpoint name pin
@@ -792,12 +1327,37 @@ dict for {endpoint word} $new_words {
     lappend mismatches $endpoint
   }
 }
+# every changed endpoint is proven as well, afresh, because rewiring changed the base's own cones
+set reuse_counts [list $proof_count(proven) $proof_count(differ) $proof_count(undecided)]
+set proofs [dict create]
+set unproven {}
+foreach endpoint [expr {$reuse ? $changed : {}}] {
+  lassign $endpoint name pin
+  if {$name eq "" && $pin in $scan_outputs} continue
+  if {$name eq ""} {
+    set base_net [[$block findBTerm $pin] getNet]
+    set new_net [[$new_netlist findBTerm $pin] getNet]
+  } else {
+    set base_net [[[$block findInst $name] findITerm $pin] getNet]
+    set new_net [[[netlist_inst $name] findITerm $pin] getNet]
+  }
+  if {![proven_equal $base_net $new_net 1]} {
+    lappend unproven $endpoint
+  }
+}
+if {[llength $unproven]} {
+  utl::error FLW 713 "[llength $unproven] changed endpoints not proven equal to the new netlist: [lrange $unproven 0 9]"
+}
+puts "eco: [expr {$reuse ? [llength $changed] : 0}] changed endpoints proven equal to the new netlist"
 if {[llength $mismatches]} {
   utl::error FLW 709 "[llength $mismatches] endpoints of the patched base differ from the new netlist: [lrange $mismatches 0 9]"
 }
 puts "eco: all [dict size $new_words] endpoints match the new netlist in simulation"
-puts "eco: $reused nets of the base reused"
-puts "eco: [llength $new_cells] cells added ([llength $new_registers] registers), $swept gates swept, [llength $removed] registers removed"
+close $proof_log
+puts "eco: $rewired base gates kept and rewired, $cuts base pins cut over to copies"
+lassign $reuse_counts proven differ undecided
+puts "eco: $reused nets of the base reused; proofs of candidates: $proven proven, $differ differ, $undecided undecided"
+puts "eco: [llength $new_cells] cells added ([llength $new_registers] registers, $repair_buffers by repair), $swept gates swept, [llength $removed] registers removed"
 
 # only the new cells move: the rest is locked through legalisation
 set locked {}
@@ -890,9 +1450,8 @@ foreach name $removed {
 close $listing
 
 # chains traced again from their ports
-set base_chains [open $base_dir/scan_chains.txt]
 set chains [open $::env(RESULTS_DIR)/scan_chains.txt w]
-foreach line [split [string trim [read $base_chains]] \n] {
+foreach line $base_chain_lines {
   lassign $line scan_in scan_out clock base_length
   set net [[$block findBTerm $scan_in] getNet]
   set length 0
@@ -908,7 +1467,6 @@ foreach line [split [string trim [read $base_chains]] \n] {
   puts $chains "$scan_in $scan_out $clock $length"
   puts "eco: chain $scan_in to $scan_out, $length flops (base $base_length)"
 }
-close $base_chains
 close $chains
 
 write_db $::env(RESULTS_DIR)/5_eco_place.odb

@@ -21,12 +21,14 @@ if {[env_var_exists_and_non_empty ECO_ROUTE_ARGS]} {
   lappend route_args {*}$::env(ECO_ROUTE_ARGS)
 }
 
-# the router can stop on a pin without access (DRT-1231) on a net the ECO never touched, so nets or pins named
-# by ECO_REROUTE lose their wires as well, and "all" clears every signal wire while keeping the guides
-if {[env_var_exists_and_non_empty ECO_REROUTE]} {
+# after a stop on DRT-1231 the nets of the pins named in ECO_REROUTE_LIST lose their wires too, and "all" clears
+# every signal wire but keeps the guides. the file holds a name a line, because names carry backslashes and dollars
+if {[env_var_exists_and_non_empty ECO_REROUTE_LIST] && [file exists $::env(ECO_REROUTE_LIST)]} {
+  set listing [open $::env(ECO_REROUTE_LIST)]
+  set names [lsort -unique [lsearch -all -inline -not -exact [lmap line [split [read $listing] \n] {string trim $line}] ""]]
+  close $listing
   set cleared {}
-  # names keep their backslashes (lane/r_out\[0\]), so the list is split on white space, not parsed
-  foreach name [regexp -all -inline {\S+} $::env(ECO_REROUTE)] {
+  foreach name $names {
     if {$name eq "all"} {
       set cleared [$block getNets]
       break
@@ -38,9 +40,14 @@ if {[env_var_exists_and_non_empty ECO_REROUTE]} {
         set net [[$inst findITerm $pin] getNet]
       }
     }
-    if {$net ne "NULL"} {
-      lappend cleared $net
+    if {$net eq "NULL" && [$block findBTerm $name] ne "NULL"} {
+      set net [[$block findBTerm $name] getNet]
     }
+    if {$net eq "NULL"} {
+      utl::warn FLW 730 "$name names no net, pin or port"
+      continue
+    }
+    lappend cleared $net
   }
   set count 0
   foreach net $cleared {
@@ -48,8 +55,20 @@ if {[env_var_exists_and_non_empty ECO_REROUTE]} {
     odb::dbWire_destroy [$net getWire]
     incr count
   }
-  puts "eco_route: $count more wires cleared"
+  puts "eco_route: [llength $names] names listed, $count more wires cleared"
 }
+
+set unrouted 0
+set kept 0
+foreach net [$block getNets] {
+  if {![routable $net]} continue
+  if {[$net getWire] eq "NULL"} {
+    incr unrouted
+  } else {
+    incr kept
+  }
+}
+puts "eco_route: $unrouted signal nets to route, $kept keep their wires"
 
 detailed_route {*}$route_args
 

@@ -9,7 +9,7 @@ TOP_RESULTS := build/qru_top/results
 
 include model/model.mk eco/eco.mk eco/eco_flow.mk
 
-.PHONY: all ci bench slice-synth slice-place slice slice-views top-synth top-place top top-views handoff signoff \
+.PHONY: all ci bench slice-synth slice-place slice slice-views top-synth top-place top top-views handoff handoff-copy signoff \
 	check-placed check-floorplan early-slice early-top clean
 
 all: handoff
@@ -88,6 +88,10 @@ HANDOFF := build/handoff
 handoff: slice slice-views top top-views
 	$(MAKE) eco ECO_LEVEL=qru_slice
 	$(MAKE) eco ECO_LEVEL=qru_top
+	$(MAKE) handoff-copy
+
+# the copy alone, from results already built
+handoff-copy:
 	for revision in base eco; do \
 	  for level in qru_slice qru_top; do \
 	    work=build/$$level; [ $$revision = base ] || work=build/$${level}_eco; \

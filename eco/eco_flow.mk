@@ -33,7 +33,7 @@ else
 eco_verilog = $$(ls $(CURDIR)/$(ECO_SOURCE)/rtl/*.sv | grep -v '/qru_slice\.sv$$' | sort | tr '\n' ' ')
 endif
 
-.PHONY: eco eco-source eco-synth eco-place eco-route eco-final eco-views eco-report eco-scan-flush
+.PHONY: eco eco-source eco-synth eco-place eco-route eco-final eco-split eco-views eco-report eco-scan-flush
 
 eco: eco-views eco-report
 
@@ -86,15 +86,23 @@ $(ECO_RESULTS)/5_route.odb: $(ECO_RESULTS)/5_eco_place.odb $(ECO_SCRIPTS)/eco_ro
 	  attempt=$$((attempt + 1)); stem=5_eco_route_$$attempt; \
 	done
 
-# 4: the flow's own final stage and GDS, then the views one corner a session
+# 4: the flow's own final stage and GDS
 eco-final: $(ECO_RESULTS)/6_final.gds
 
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/5_route.odb
 	$(ECO_FLOW) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
+# 5: loads that the ECO's own sign-off parasitics put over the slew limit, split off their nets
+eco-split: $(ECO_RESULTS)/split.done
+
+$(ECO_RESULTS)/split.done: $(ECO_RESULTS)/6_final.gds
+	scripts/routed_repair.sh $(ECO_LEVEL) $(ECO_LEVEL)_eco
+	touch $@
+
+# 6: the views, one corner a session
 eco-views: $(ECO_WORK)/views/$(ECO_LEVEL)_typical.lib
 
-$(ECO_WORK)/views/$(ECO_LEVEL)_typical.lib: $(ECO_RESULTS)/6_final.gds
+$(ECO_WORK)/views/$(ECO_LEVEL)_typical.lib: $(ECO_RESULTS)/split.done
 	$(call write_views,$(ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl VIEW_STAGE=6_final \
 	  VIEWS_DIR=$(CURDIR)/$(ECO_WORK)/views)
 

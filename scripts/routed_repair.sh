@@ -2,28 +2,17 @@
 # port skew, slew, capacitance and hold repair on a level's routed database with the parasitics of its last sign-off
 # timing pass, then the incremental route and the flow's final stage; the result replaces the level's final
 # database, and the flow's own is kept beside it as 6_final.flow.*
+# an ECO configuration (second argument, for example qru_slice_eco) gets the second round alone, because the first
+# would change its frozen clock tree and add hold buffers to its count of added cells
 set -eu
 cd "$(dirname "$0")/.."
 level=$1
+config=${2:-$level}
 margin=${HOLD_ECO_MARGIN:-6}
-base=build/$level/results
-work=build/${level}_repair
-spef=${HOLD_SPEF_DIR:-build/signoff/timing/$level/parasitics}
+base=build/$config/results
+work=build/${config}_repair
+spef=${HOLD_SPEF_DIR:-build/signoff/timing/$config/parasitics}
 flow="make --no-print-directory -f $FLOW_HOME/Makefile DESIGN_CONFIG=$PWD/flow/$level/config.mk WORK_HOME=$PWD/$work"
-
-for corner in SS FF; do
-  test -s $spef/$corner.spef || { echo "routed_repair: $spef/$corner.spef missing, run signoff on $level first"; exit 1; }
-done
-
-if [ ! -e $base/6_final.flow.odb ]; then
-  for suffix in odb gds v spef sdc def; do
-    cp $base/6_final.$suffix $base/6_final.flow.$suffix
-  done
-fi
-
-rm -rf $work
-mkdir -p $work/results
-cp $base/6_final.flow.sdc $work/results/5_eco_place.sdc
 
 # one session: stem, input, mode, whether it repairs slew and capacitance, whether it guides the unrouted nets, output
 session() {
@@ -31,13 +20,6 @@ session() {
     HOLD_SDC=$PWD/constraints/$level.$3.sdc HOLD_SPEF_DIR=$PWD/$spef HOLD_ECO_MARGIN=$margin \
     ROUTED_REPAIR_DESIGN=$4 ROUTED_REPAIR_GUIDES=$5 HOLD_OUTPUT=$PWD/$work/results/$6
 }
-
-# registers late on the tree, then slew and capacitance, then hold in the functional mode and in shift
-$flow run RUN_SCRIPT=$PWD/flow/scripts/port_skew_repair.tcl RUN_LOG_NAME_STEM=5_repair_skew HOLD_INPUT=$PWD/$base/6_final.flow.odb \
-  HOLD_SDC=$PWD/constraints/$level.func.sdc HOLD_SPEF_DIR=$PWD/$spef HOLD_OUTPUT=$PWD/$work/results/5_repair_skew.odb
-session 5_repair_design $work/results/5_repair_skew.odb func 1 0 5_repair_design.odb
-session 5_repair_func $work/results/5_repair_design.odb func 0 0 5_repair_func.odb
-session 5_repair_shift $work/results/5_repair_func.odb shift 0 1 5_eco_place.odb
 
 # the new buffers' nets, incrementally, and the flow's own finish
 finish() {
@@ -48,18 +30,40 @@ finish() {
   done
   grep -h "routed_repair:\|port_skew_repair:" $work/logs/5_repair_*.log
 }
-finish
+
+if [ "$config" = "$level" ]; then
+  for corner in SS FF; do
+    test -s $spef/$corner.spef || { echo "routed_repair: $spef/$corner.spef missing, run signoff on $level first"; exit 1; }
+  done
+  if [ ! -e $base/6_final.flow.odb ]; then
+    for suffix in odb gds v spef sdc def; do
+      cp $base/6_final.$suffix $base/6_final.flow.$suffix
+    done
+  fi
+  rm -rf $work
+  mkdir -p $work/results
+  cp $base/6_final.flow.sdc $work/results/5_eco_place.sdc
+
+  # registers late on the tree, then slew and capacitance, then hold in the functional mode and in shift
+  $flow run RUN_SCRIPT=$PWD/flow/scripts/port_skew_repair.tcl RUN_LOG_NAME_STEM=5_repair_skew \
+    HOLD_INPUT=$PWD/$base/6_final.flow.odb HOLD_SDC=$PWD/constraints/$level.func.sdc HOLD_SPEF_DIR=$PWD/$spef \
+    HOLD_OUTPUT=$PWD/$work/results/5_repair_skew.odb
+  session 5_repair_design $work/results/5_repair_skew.odb func 1 0 5_repair_design.odb
+  session 5_repair_func $work/results/5_repair_design.odb func 0 0 5_repair_func.odb
+  session 5_repair_shift $work/results/5_repair_func.odb shift 0 1 5_eco_place.odb
+  finish
+fi
 
 # a second round splits the loads that the repaired database's own sign-off parasitics still put over the slew limit
-split=build/signoff/timing/$level/split
-signoff run signoff/$level.toml --only parasitics,electrical --out $split > /dev/null || true
+split=build/signoff/timing/$config/split
+signoff run signoff/$config.toml --only parasitics,electrical --out $split > /dev/null || true
 found=$(python3 -c 'import json, sys
 items = json.load(open(sys.argv[1]))["checks"]["electrical"]["items"]
 print("miss" if any(item["name"].startswith("slew") and item["status"] != "pass" for item in items) else "met")' \
   $split/report.json)
-echo "routed_repair: slew after the first round: $found"
+echo "routed_repair: slew before the split round: $found"
 if [ "$found" = miss ]; then
-  work=build/${level}_repair_split
+  work=build/${config}_repair_split
   flow="make --no-print-directory -f $FLOW_HOME/Makefile DESIGN_CONFIG=$PWD/flow/$level/config.mk WORK_HOME=$PWD/$work"
   spef=$split/parasitics
   rm -rf $work

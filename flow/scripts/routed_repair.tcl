@@ -40,6 +40,7 @@ proc split_slow_loads {} {
   report_check_types -max_slew -violators
   set text [sta::redirect_string_end]
   set split 0
+  set index 0
   foreach line [split $text "\n"] {
     if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} continue
     set load [sta::sta_to_db_pin [sta::find_pin $name]]
@@ -54,8 +55,11 @@ proc split_slow_loads {} {
     if {$driver eq ""} continue
     lassign [$driver getLocation] driver_x driver_y
     lassign [[$load getInst] getLocation] load_x load_y
-    set buffer [odb::dbInst_create $block $master "slew_split_$split"]
-    set buffered [odb::dbNet_create $block "slew_split_${split}_net"]
+    while {[$block findInst "slew_split_$index"] ne "NULL" || [$block findNet "slew_split_${index}_net"] ne "NULL"} {
+      incr index
+    }
+    set buffer [odb::dbInst_create $block $master "slew_split_$index"]
+    set buffered [odb::dbNet_create $block "slew_split_${index}_net"]
     $load disconnect
     $load connect $buffered
     [$buffer findITerm A] connect $net

@@ -100,7 +100,8 @@ result that differs.
      - TINY_DIAGONAL, cleared by SOLVE, CLEAR and the core reset
    * - Registers added
      - \-
-     - six flops in each slice's lane, two in back-substitution, each on an existing clock leaf and scan chain
+     - six flops in each slice's lane, two in back-substitution and two bits of ``row_output``'s previous word that
+       the base's synthesis had removed, each on an existing clock leaf and scan chain
 
 Timing views
 ------------
@@ -131,5 +132,32 @@ timing report. All are built from the repository and none is committed.
 Sign-off status
 ---------------
 
-What is signed off and what is not, with the figure and cause of every open item, is kept in the README and in
-``signoff/pending``.
+``qru_slice`` of the base revision is signed off (SIGNOFF PASS, run S10d). ``qru_top`` is not, so neither is the
+block as delivered. The table gives what is not signed off and why; every figure and cause is kept in
+``signoff/pending`` and the README.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 35 40
+
+   * - Level
+     - Not signed off
+     - Reason
+   * - ``qru_top``, both revisions
+     - setup, hold, port skew, clock-pin slew and slew at SS
+     - one 120 um branch net of ``row_output``'s clock tree, and the repair stage on the routed database not yet run
+       on the top (run T13)
+   * - ``qru_top``, both revisions
+     - LVS n-well check
+     - a fault of the sign-off command: it reports 1,380 n-wells without a tap at the same coordinates in every
+       layout, and the project's tap check finds every n-well tapped
+   * - ``qru_slice``, ECO revision
+     - added cells against the goal of 180
+     - 216 added for the rounding change (run E4); the function, ports and timing of the revision are signed off
+       otherwise
+   * - flat timing of the hierarchy
+     - setup and hold
+     - the top's own misses
+
+The ECO revision of the top is built on the base revision's routed top of run T13 as the flow left it, so its
+hold and slew misses are the base's.

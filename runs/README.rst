@@ -4,7 +4,7 @@ Runs
 Every run that decided something is listed here. Slack is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and
 35 ps setup uncertainty, hold at the fast corner with 8 ps. Area is standard-cell area without taps. A dash means
 the run did not reach that figure. DRC is the detailed router's violation count at its last iteration. From run S9 the
-slice's and T12's figures are sign-off's; E1's to E3's are the flow's.
+slice's and the top's figures are sign-off's; the ECO runs' are the flow's, except TE1's, which are sign-off's.
 
 .. list-table::
    :header-rows: 1
@@ -290,6 +290,16 @@ slice's and T12's figures are sign-off's; E1's to E3's are the flow's.
      - 0
      - \-
      - `E3 <qru_slice_eco.rst>`_
+   * - E4
+     - slice ECO
+     - rounding change on S10d, proven reuse, routed, one load split, views, sign-off
+     - +27.1
+     - 0
+     - +10.7
+     - \-
+     - 0
+     - \-
+     - `E4 <qru_slice_eco.rst>`_
    * - T12
      - top
      - GDS and sign-off without repair after global route; RTL of 1a7b07b, S9's views
@@ -300,6 +310,26 @@ slice's and T12's figures are sign-off's; E1's to E3's are the flow's.
      - 0
      - 6,437
      - `T12 <qru_top_t12.rst>`_
+   * - T13
+     - top
+     - GDS and sign-off with the clock latency trim; S10b's views, S10d's layout
+     - -39.0
+     - -829
+     - -19.2
+     - 0
+     - 0
+     - 6,400
+     - `T13 <qru_top_t13.rst>`_
+   * - TE1
+     - top ECO
+     - tiny-diagonal change on T13, proven reuse, routed, views, sign-off
+     - TE1_WNS
+     - TE1_TNS
+     - TE1_HOLD
+     - \-
+     - 0
+     - \-
+     - `TE1 <qru_top_eco.rst>`_
 
 The bench runs B1 to B5 are recorded in `RTL against the bench <rtl_bench.rst>`_.
 

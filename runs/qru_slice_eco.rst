@@ -259,3 +259,58 @@ which puts the floor of this change near 135 cells. Both need more than stage 2 
 still missed.
 
 Sign-off (``signoff run signoff/qru_slice_eco.toml``), the ECO bench and the scan flush were not run on E3.
+
+E4
+--
+
+Run E4 is the change for the record: E3's stage 2 (commit 627833f) on the signed-off base of run S10d, by
+``make eco ECO_LEVEL=qru_slice`` on 4 threads::
+
+    eco: 47 changed endpoints proven equal to the new netlist
+    eco: 37 nets of the base reused; proofs of candidates: 76 proven, 7 differ, 0 undecided
+    eco: 215 cells added (6 registers, 4 by repair), 40 gates swept, 0 registers removed
+    eco: 0 of 46491 base instances moved (limit 464)
+    eco: 335 nets to route
+
+The detailed router ended with no violation. The ECO's own sign-off parasitics then put one copied gate over the
+slew limit (``eco_cell_191/B``, 201.5 ps), so the new stage 5 (``scripts/routed_repair.sh qru_slice
+qru_slice_eco``, the repair stage's split round alone) drove it through a buffer halfway along its wire and routed
+the net again, with no violation::
+
+    routed_repair: eco_cell_191/B split from eco_net_198 halfway from eco_cell_192
+
+That makes 216 cells added. The first run of stage 5 stopped because the split buffer's name was already taken by
+S10d's own split buffer; names are now chosen free. Slack with the flow's SDC, one corner a session (the sign-off
+figure of the changed registers adds the 175 ps kept in the flow):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 17 17 18 18
+
+   * - Figure (ps)
+     - S10d, SS
+     - E4, SS
+     - S10d, FF
+     - E4, FF
+   * - setup into the changed and new registers, sign-off uncertainty
+     - 239.0
+     - 202.7
+     - 401.3
+     - 373.7
+   * - hold into the changed and new registers
+     - 73.6
+     - 73.4
+     - 22.0
+     - 23.8
+   * - worst setup of the design, flow SDC
+     - 28.0
+     - 27.1
+     - 202.6
+     - 198.7
+   * - worst hold of the design
+     - 37.1
+     - 37.1
+     - 3.0
+     - 10.7
+
+The 175 ps kept in the base for this change held: the output stage keeps 202.7 ps at SS after it.

@@ -1,0 +1,54 @@
+qru_top ECO run TE1: zero increment and sticky bit for a tiny diagonal
+=====================================================================
+
+Run TE1 applied the second late change (``eco/qru_top_tiny_diagonal.patch``) to the routed top of run T13, as the
+flow left it, with the ECO stages of ``eco/eco_flow.mk`` (``make eco ECO_LEVEL=qru_top``) on 4 threads and the
+stage 2 of commit 627833f. Its stages 1 to 3 ran with run S10d's slice views, whose ports and arcs the slice's ECO
+revision keeps; the final stage merged the slice's ECO layout (run E4) and the views and sign-off read the slice's
+ECO views.
+
+Stage 2
+-------
+
+::
+
+    eco: 25 endpoints differ from the base netlist, 45 endpoints on 45 registers taken
+    eco: 45 changed endpoints proven equal to the new netlist
+    eco: all 6576 endpoints match the new netlist in simulation
+    eco: 3 base gates kept and rewired, 1 base pins cut over to copies
+    eco: 19 nets of the base reused; proofs of candidates: 65 proven, 2 differ, 0 undecided
+    eco: 28 cells added (4 registers, 0 by repair), 8 gates swept, 0 registers removed
+    eco: 0 of 51147 base instances moved (limit 511)
+    eco: 83 nets to route
+
+The two flops of the change and two bits of ``row_output``'s previous word, which the base's synthesis had removed
+and the patched synthesis keeps, joined existing leaves and chains:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Flop
+     - Clock leaf
+     - Chain, after
+   * - ``u_backsub.f1_tiny``
+     - ``clknet_leaf_53_u_backsub.gated_clk_regs``
+     - 18, ``u_backsub.u_reciprocal.inverse[13]``
+   * - ``u_backsub.tiny_diagonal``
+     - ``clknet_leaf_90_u_backsub.gated_clk_regs``
+     - 19, ``u_backsub.row_count[2]``
+   * - ``u_row_output.previous_word[16]``
+     - ``clknet_leaf_33_u_row_output.gated_clk``
+     - 19, ``u_row_output.response_data[39]``
+   * - ``u_row_output.previous_word[18]``
+     - ``clknet_leaf_31_u_row_output.gated_clk``
+     - 19, ``u_row_output.previous_word[63]``
+
+An earlier trial of this stage without proven reuse, on run T12, added 610 cells, more than 1% of the base.
+
+Route
+-----
+
+The detailed route took 56.7 minutes for 83 nets, because every pass of the router visits every tile of the die
+(48,156 nets kept their wires), and ended with no violation after seven iterations (667, 227, 224, 5, 1, 1, 0). The stage's
+retry on DRT-1231 was not needed.

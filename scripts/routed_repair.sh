@@ -28,6 +28,8 @@ finish() {
   for suffix in odb gds v spef sdc def; do
     cp $work/results/6_final.$suffix $base/6_final.$suffix
   done
+  mkdir -p $base/../reports
+  cp $work/reports/6_finish.rpt $base/../reports/6_finish.rpt
   grep -h "routed_repair:\|port_skew_repair:" $work/logs/5_repair_*.log
 }
 

@@ -314,3 +314,15 @@ figure of the changed registers adds the 175 ps kept in the flow):
      - 10.7
 
 The 175 ps kept in the base for this change held: the output stage keeps 202.7 ps at SS after it.
+
+``signoff run signoff/qru_slice_eco.toml --record`` on E4::
+
+    PASS  frozen       6 of 6 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  electrical   14 of 14 items passed
+    PASS  slack        36 of 36 items passed
+    OPEN  goals        2 of 3 items passed
+    SIGNOFF OPEN qru_slice_eco (not signed off): 28 passed; open: goals
+
+The open goal is the cell count, 216 against 180, kept in ``signoff/pending`` after the three attempts above. The
+scan flush passes on E4's netlist (4 chains, 1,202 to 1,208 flops, ``make eco-scan-flush``).

@@ -644,6 +644,12 @@ the flow reads (``flow/qru_slice/late_change_room.sdc``); the sign-off SDC is un
 The second late change adds about 40 gates and two flops next to ``backsub`` and ``apb_regs``, where the band's rows
 are about half full after placement.
 
+Applied to the routed bases, the first change took 216 cells in each slice (run E4) against the estimate of about
+100, because the copy of the patched synthesis brings its own sticky OR (64 cells), its own increment and saturation
+(64) and copies of output selects that serve a single register (57). The ECO stage reuses a net of the base only
+where a SAT proof shows it equal to the new one, so the copy stops at 37 proven base nets. The second change took 28
+cells (run TE1).
+
 Clocks, resets and modes
 ------------------------
 

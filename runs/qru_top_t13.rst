@@ -133,3 +133,12 @@ stayed one base. Setup is left to the flow's stages, and the tree stage already 
 
 Next: let the branch split take a branch net whose loads include registers (the register joining the nearer half),
 run the repair stage on the top, and rerun the late change on that base.
+
+With those two rows removed, ``signoff run signoff/qru_top.toml -j 4 --record`` on T13 gave the same figures and
+recorded them::
+
+    SIGNOFF OPEN qru_top (not signed off): 25 passed; open: lvs, slack, clocks, electrical
+
+The project's own checks on T13 with S10d: scan flush (4 and 21 chains), SLVT share (0.40% and 0%), tap check
+(2,154 n-wells, none untapped), four-state reset (4 of 4), IR split (2.11% VDD, 2.00% VSS) and idle power (4.62% of
+full load) pass; flat timing misses (setup -39.0 ps, hold -26.0 ps at SS and -12.4 ps at FF).

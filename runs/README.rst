@@ -323,9 +323,9 @@ slice's and the top's figures are sign-off's; the ECO runs' are the flow's, exce
    * - TE1
      - top ECO
      - tiny-diagonal change on T13, proven reuse, routed, views, sign-off
-     - TE1_WNS
-     - TE1_TNS
-     - TE1_HOLD
+     - -38.9
+     - -841
+     - -21.0
      - \-
      - 0
      - \-

@@ -52,3 +52,29 @@ Route
 The detailed route took 56.7 minutes for 83 nets, because every pass of the router visits every tile of the die
 (48,156 nets kept their wires), and ended with no violation after seven iterations (667, 227, 224, 5, 1, 1, 0). The stage's
 retry on DRT-1231 was not needed.
+
+Views, report and sign-off
+--------------------------
+
+Slack of the changed registers with the flow's SDC (95 ps of extra uncertainty on them, so sign-off's setup is
+95 ps more), one corner a session (``make eco-report``)::
+
+    base slow     41 pins  changed setup    -18.3 hold     69.6  design setup    -40.8 hold     -8.2
+    eco  slow     45 pins  changed setup    -18.5 hold     53.6  design setup    -40.9 hold     -8.3
+    base fast     41 pins  changed setup    180.1 hold     35.4  design setup    163.2 hold    -12.2
+    eco  fast     45 pins  changed setup    179.8 hold      5.7  design setup    162.9 hold    -12.2
+
+The scan flush passes on TE1's netlist (21 chains, 42 to 1,436 flops) and the tap check on its GDS. Stage 5, the
+split round, was not run on the top, because the base's 81 slew pins would be split with it. ``signoff run
+signoff/qru_top_eco.toml --record``, after ``qru_slice_eco`` had its own report::
+
+    FAIL  frozen       clock_tree: 2 changes: u_row_output.previous_word[16]$_DFFE_PP_ (added), ...
+                       listed: 2 frozen.except names that match no change
+    PASS  equiv        6 of 6 items passed
+    PASS  drc          3 of 3 items passed
+    SIGNOFF FAIL qru_top_eco (not signed off): 24 passed; failed: frozen; open: lvs, slack, clocks, electrical, levels
+
+Slack, clocks, electrical and the n-well row are the base's (T13) and stand in ``signoff/pending``; ``levels`` is
+open because ``qru_slice_eco`` is OPEN on its cell count. The exception patterns for the two kept previous-word
+bits used ``?`` for their brackets and matched nothing; they are now written with ``*`` and have not been run
+again.

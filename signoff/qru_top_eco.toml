@@ -73,8 +73,8 @@ sources.VSS = [["M9", 6.080, 18.071], ["M9", 6.080, 20.071], ["M9", 6.080, 22.07
 start = "build/qru_top/results/6_final.odb"
 keep = ["ports", "clock_tree", "pins", "pin_order", "outline"]
 layers = ["V7", "M8", "V8", "M9"]
-except = ["*u_backsub.f1_tiny*", "*u_backsub.tiny_diagonal*", "*u_row_output.previous_word?16?*",
-  "*u_row_output.previous_word?18?*"]
+except = ["*u_backsub.f1_tiny*", "*u_backsub.tiny_diagonal*", "*u_row_output.previous_word*16*",
+  "*u_row_output.previous_word*18*"]
 reason = "the tiny-diagonal flag and its sticky STATUS bit are new flops on existing clock leaves of backsub, and the patched synthesis keeps bits 16 and 18 of row_output's previous word, which the base's synthesis removed (run TE1), on existing leaves of row_output"
 
 # at most 1% of the base's placed cells may move, the base counted as the final cells less the change's own

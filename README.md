@@ -7,77 +7,81 @@ folds new factor rows into it by Givens rotations, and solves for the state incr
 
 ![qru_slice routed](runs/img/qru_slice_routed.png)
 
-`qru_slice` routed (run S10): SRAM A at the west edge, B and C back to back at the east with the port logic beside
+`qru_slice` routed (run S10d): SRAM A at the west edge, B and C back to back at the east with the port logic beside
 the port edge, the update lane and factor unit between A and B. Flops are red, buffers orange, other cells blue, the
 M5 straps green.
 
 ## Targets
 
-Figures come from the runs named, built from the flow of the commit given. The design is not signed off. The last
-`signoff run` of `qru_slice` (run S10) ended in SIGNOFF OPEN with two open items. The last of `qru_top` (run T12,
-with its DRC in a run of its own, which passed, and coverage and mutants in CI) ended in SIGNOFF FAIL: its setup and hold are not yet
-repaired after routing. The ECO revision of the slice (run E2) ended in SIGNOFF FAIL, and the top's late change has
-not been applied to a routed base. Every miss stands in `signoff/pending` with its figure and cause.
+Figures come from the runs named, at the commit given (the commit of the sign-off run, or of the flow for a flow
+figure). `qru_slice` is signed off: its last `signoff run` (run S10d) ended in SIGNOFF PASS. The design as a whole is
+not signed off: the last `signoff run` of `qru_top` (run T13) ended in SIGNOFF OPEN with slack, clocks,
+electrical and the LVS n-well row (a fault of the command) open. Of the ECO revision, `qru_slice_eco` (run E4) ended in SIGNOFF OPEN on its cell-count goal alone, and `qru_top_eco` (run TE1) in SIGNOFF FAIL: the base top's misses, and a [frozen] exception pattern of its configuration that matched nothing. Every miss stands in `signoff/pending` with its figure and cause.
 
 | Target | Bound | Measured | Run | Commit |
 |---|---|---|---|---|
-| Six-row UPDATE against a full block | at most 28,000 cycles with two lane multipliers | 25,534 cycles | T12 sign-off bench | 33bd21e |
-| Back-substitution of 128 columns | at most 4,500 cycles | 4,300 cycles | T12 sign-off bench | 33bd21e |
-| `qru_slice` setup at SS, routed, 850 MHz | met | +30.8 ps | S10 | 78b6a23 |
-| `qru_slice` hold, routed, every corner and mode | met | +7.0 ps | S10 | 78b6a23 |
-| `qru_slice` port registers' clock skew | at most 58.8 ps at every corner | 59.4 ps at SS (5 of 348 over), 55.4 ps at TT, 53.8 ps at FF | S10 | 78b6a23 |
-| `qru_slice` slew | at most 200 ps | 2 pins over, worst 268.5 ps | S10 | 78b6a23 |
-| `qru_slice` clock-pin slew | at most 60 ps at TT | 37.9 ps | S10 | 78b6a23 |
-| `qru_slice` DRC, LVS, routing | clean | clean | S10 | 78b6a23 |
-| `qru_slice` static IR drop | at most 1.0% | 0.79% VDD, 0.62% VSS | S10 | 78b6a23 |
-| `qru_slice` die area | at most 17,927 um2 | 17,926 um2 (171.558 x 104.49 um) | S10 | 78b6a23 |
+| Six-row UPDATE against a full block | at most 28,000 cycles with two lane multipliers | 25,534 cycles | S10d sign-off bench | 9ebcd4f |
+| Back-substitution of 128 columns | at most 4,500 cycles | 4,300 cycles | S10d sign-off bench | 9ebcd4f |
+| `qru_slice` sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | S10d | 9ebcd4f |
+| `qru_slice` setup at SS, routed, 850 MHz | met | +30.7 ps | S10d | 9ebcd4f |
+| `qru_slice` hold, routed, every corner and mode | met | +7.0 ps | S10d | 9ebcd4f |
+| `qru_slice` port registers' clock skew | at most 58.8 ps at every corner | 40.9 ps at SS, 38.4 ps at TT, 37.3 ps at FF | S10d | 9ebcd4f |
+| `qru_slice` slew | at most 200 ps | met, worst 191 ps | S10d | 9ebcd4f |
+| `qru_slice` clock-pin slew | at most 60 ps at TT | 37.9 ps | S10d | 9ebcd4f |
+| `qru_slice` DRC, LVS, routing | clean | clean | S10d | 9ebcd4f |
+| `qru_slice` static IR drop | at most 1.0% | 0.79% VDD, 0.62% VSS | S10d | 9ebcd4f |
+| `qru_slice` die area | at most 17,927 um2 | 17,926 um2 (171.558 x 104.49 um) | S10d | 9ebcd4f |
 | `qru_slice` starting utilization | 46% | 44.9% after routing | S10 | 78b6a23 |
 | `qru_slice` plain channel between B and C | at most 12 um | 2.18 um, no cells | S10 | 78b6a23 |
 | `qru_slice` SLVT share | at most 25% | 0.40% | S10 | 78b6a23 |
-| `qru_slice` cells at synthesis | 75,000 ceiling (1.5 times the 50,000 cells setting) | 40,847 (37,577 logic cells) | S10 | 78b6a23 |
-| `qru_slice` coverage and mutants | 90% lines and branches; 85% and 70% of mutants | 99.2%, 98.3%; 30 of 30, 17 of 20 | S10 | 78b6a23 |
-| `qru_slice` power on the workload | reported | 27.8 mW | S10 | 78b6a23 |
-| `qru_top` setup at SS, routed | met | -90.9 ps, 154 endpoints (not repaired after routing) | T12 | 33bd21e |
-| `qru_top` hold, routed | met | -22.0 ps at SS, -12.2 ps at FF; APB outputs in shift met | T12 | 33bd21e |
-| `qru_top` port registers' clock skew | at most 58.8 ps | 145.5 ps at SS | T12 | 33bd21e |
-| `qru_top` static IR drop, fed at bumps 50 um apart | at most 2.0% | 1.22% VDD, 1.30% VSS | T12 | 33bd21e |
-| `qru_top` die area | at most 90,434 um2 | 90,433 um2 (405.276 x 223.14 um) | T12 | 33bd21e |
-| `qru_top` DRC, routing and LVS | clean | DRC deck clean (M6.W.2 and V7.M7.EN.1 of T11 gone); router 0 violations; LVS clean but for the n-well finding listed as a fault of the command | T12 | 33bd21e |
-| `qru_top` cells at synthesis | 48,000 ceiling (1.5 times the 32,000 cells setting) | 42,130 (38,318 logic cells) | T12 | 33bd21e |
-| `qru_top` SLVT share | at most 25% | 0% | T12 | 33bd21e |
-| `qru_top` power on the workload | reported | 127.0 mW | T12 | 33bd21e |
-| IR split, slice plus top, per rail | at most 3% | 2.01% VDD, 1.93% VSS | S10, T12 | 33bd21e |
-| Flat timing of the hierarchy | met | setup -70.5 ps, hold -35.9 ps (SS) and -12.2 ps (FF) | S10, T12 | 33bd21e |
-| Idle standard-cell power | at most 15% of full load | 4.37% (2.75 mW idle, 63.0 mW on the workload, SRAMs left out) | S10, T12 | 33bd21e |
-| N-well taps in the merged top GDS (own check standing in for LVS wells) | every n-well tapped | pass | T12 | 33bd21e |
-| Four-state reset | no unknown control output | 4 of 4 runs pass | own check | 1a7b07b |
-| Scan flush | every chain | 4 slice chains and 21 top chains (lengths 42 to 1,433) pass | S10, T12 | 33bd21e |
-| ECO slice: rounding change, instances moved | at most 1% (464) | 0 | E2 | 713f2ef |
-| ECO slice: cells added | about 120 gates (goal at most 180) | 437 added, 156 swept | E2 | 713f2ef |
-| ECO slice: setup kept on the lane's output stage | at least 175 ps at SS | 232.5 ps before the change, 270.7 ps after | S10, E2 | 713f2ef |
+| `qru_slice` cells at synthesis | 75,000 ceiling (1.5 times the 50,000 cells setting) | 40,847 (37,577 logic cells) | S10d | 9ebcd4f |
+| `qru_slice` coverage and mutants | 90% lines and branches; 85% and 70% of mutants | 99.2%, 98.3%; 30 of 30, 17 of 20 | S10d | 9ebcd4f |
+| `qru_slice` power on the workload | reported | 27.8 mW | S10d | 9ebcd4f |
+| `qru_top` setup at SS, routed | met | -39.0 ps, 82 endpoints | T13 | 8174c9f |
+| `qru_top` hold, routed | met | -17.1 ps at SS (1 endpoint), -19.2 ps at FF (6) | T13 | 8174c9f |
+| `qru_top` port registers' clock skew | at most 58.8 ps | 81.7 ps at SS, 6 of 400 over | T13 | 8174c9f |
+| `qru_top` clock-pin slew | at most 60 ps at TT | 255.7 ps on 3 pins | T13 | 8174c9f |
+| `qru_top` slew | at most 320 ps | 81 pins over at SS, worst 424 ps | T13 | 8174c9f |
+| `qru_top` static IR drop, fed at bumps 50 um apart | at most 2.0% | 1.32% VDD, 1.38% VSS | T13 | 8174c9f |
+| `qru_top` die area | at most 90,434 um2 | 90,433 um2 (405.276 x 223.14 um) | T13 | 8174c9f |
+| `qru_top` DRC, routing and LVS | clean | DRC deck clean, router 0 violations, LVS clean but for the n-well finding listed as a fault of the command | T13 | 8174c9f |
+| `qru_top` cells at synthesis | 48,000 ceiling (1.5 times the 32,000 cells setting) | 42,130 (38,318 logic cells) | T13 | 8174c9f |
+| `qru_top` SLVT share | at most 25% | 0% | T13 | 8174c9f |
+| IR split, slice plus top, per rail | at most 3% | 2.11% VDD, 2.00% VSS | S10d, T13 | 8174c9f |
+| Flat timing of the hierarchy | met | setup -39.0 ps, hold -26.0 ps (SS) and -12.4 ps (FF) | S10d, T13 | 8174c9f |
+| Idle standard-cell power | at most 15% of full load | 4.62% (2.94 mW idle, 63.6 mW on the workload, SRAMs left out) | S10d, T13 | 8174c9f |
+| N-well taps in the merged top GDS (own check standing in for LVS wells) | every n-well tapped | pass on both revisions (2,154 n-wells) | T13 | 8174c9f |
+| Four-state reset | no unknown control output | 4 of 4 runs pass | own check | 8174c9f |
+| Scan flush | every chain | 4 slice and 21 top chains pass on both revisions (lengths 42 to 1,436) | S10d, T13, E4, TE1 | 8174c9f |
+| ECO slice: rounding change, instances moved | at most 1% (464) | 0 | E4 | 8174c9f |
+| ECO slice: cells added | about 120 gates (goal at most 180) | 216 (6 registers), 40 swept | E4 | 8174c9f |
+| ECO slice: setup kept on the lane's output stage | at least 175 ps at SS | 239.0 ps before the change, 202.7 ps after | S10d, E4 | 8174c9f |
+| ECO slice: sign-off | SIGNOFF PASS | SIGNOFF OPEN, only the cell-count goal open | E4 | db5687e |
+| ECO top: tiny-diagonal change, instances moved | at most 1% (511) | 0 | TE1 | 8174c9f |
+| ECO top: cells added | about 40 gates and two flops | 28 (4 registers), 8 swept | TE1 | 8174c9f |
+| ECO top: sign-off | SIGNOFF PASS | SIGNOFF FAIL: the base's setup, hold, skew and slew misses, and the frozen clock tree on two kept flops whose exception pattern matched nothing (corrected, not rerun) | TE1 | db5687e |
 
 ## Status
 
 Closed: the specification, the reference model, the RTL of both levels at full size with the changes since its
 freeze named in the plan (section RTL freeze), the testbench and the slice's own bench (all runs pass, mutants and
 coverage in CI), constraints of both levels in both modes with one shift clock per clock port at the top, scan
-chains with buffered ports on both levels, the slice through routing and sign-off with every check passing but two,
-the top's new grid (IR drop and the IR split met), the four-state reset check, the repair stage on the routed
-database with the sign-off parasitics, the late changes' specification, model, cases and patches, and the physical
-ECO scripts, which placed and routed the slice's rounding change on run S10 with no instance moved. CI (`make ci`)
-passed from a clean clone in 15.5 minutes at commit 135abb6.
+chains with buffered ports on both levels, `qru_slice` to SIGNOFF PASS (run S10d, after the repair stage on the
+routed database moved eight read-port registers to an earlier leaf and split one slow load), the top's grid (IR drop
+and the IR split met), the top's DRC, the four-state reset check, the late changes' specification, model, cases and
+patches, the physical ECO stages with SAT-proven reuse of base nets, both late changes applied by script to the routed bases (runs E4 and TE1, no instance moved, routed clean, scan flush passing), and the hand-off views of both revisions and both levels (`make handoff-copy` from the built results). CI (`make ci`) passed from a clean clone with an empty HOME in 19.4 minutes at commit 0427aaf, with three
+sign-off runs on the same machine beside it.
 
 Open (each in `signoff/pending` with its figure and cause):
-- `qru_slice`: five read-port registers 0.6 ps beyond the port-skew bound at SS after three attempts, and two pins
-  over the slew limit on the reset's port-buffer net.
-- `qru_top` (run T12): the repair stage on the routed database has not run on the top, so setup (-90.9 ps) and hold
-  (-22.0 ps) are open; the port registers' skew (145.5 ps); 75 pins over the slew limit; the slice abstract changed
-  between placement and sign-off. The tree stage needed 5,184
-  hold buffers between the units' gated trees (run record T12).
+- `qru_top` (run T13): setup (-39.0 ps), hold (-19.2 ps on six scan inputs), port skew (81.7 ps), clock-pin slew
+  (255.7 ps) and 81 slew pins. The clock latency trim halved the skew and setup misses of T12; what is left sits on
+  one 120 um branch net of `row_output` that the branch split skips (run record T13). The repair stage on the routed
+  database has not run on T13, so that the top's late change and the base stay one database.
 - Flat timing misses with the top's causes.
-- ECO revision: the slice's change fails sign-off on its cell count (437 against 180), on slew at nine pins and on
-  its reset gates meeting `rst_n` without the port buffer. The top's change has run its first two stages on run
-  T11 only, so `qru_top_eco` is not built or signed off, and the hand-off of the ECO revision is not produced.
+- ECO revision: the slice's change adds 216 cells against the goal of 180 after three attempts (run records E1 to
+  E4). The top's change sits on T13 as the flow left it and carries its misses.
+- `make signoff` and `make` have not been run end to end from a clean checkout; the figures above come from the
+  stages run one at a time, as each run record says.
 
 ## Tools
 
@@ -100,7 +104,10 @@ The project needs these tools, as installed on the build machine:
 | `make signoff` | every level from RTL to GDS, `signoff run` on each, and the project's own checks |
 | `make model` | cycle model, model self-checks and the bench cases in `tests/cases/` |
 | `make reset-check`, `make scan-flush`, `make flat-timing`, `make slvt-share`, `make idle-power`, `make ir-split`, `make tap-check` | the project's own checks; each has a `-fault` target that must see it fail |
-| `make eco ECO_LEVEL=qru_slice` (or `qru_top`) | the late change of that level on its routed base: patched synthesis, cone copy, incremental route, views |
+| `make handoff-copy` | the hand-off folders from results already built |
+| `make eco ECO_LEVEL=qru_slice` (or `qru_top`) | the late change of that level on its routed base: patched synthesis, cone copy with proven reuse, incremental route, split of slow loads, views, slack report |
+| `make eco-scan-flush ECO_LEVEL=...` | the scan flush on that level's ECO netlist |
+| `scripts/routed_repair.sh LEVEL [ECO_CONFIG]` | the repair stage on a routed database: port registers, slew, hold, then a split round on the sign-off parasitics (run by `make signoff` when a timing pass finds a miss) |
 | `make eco-bench`, `make eco-verify` | the ECO revision's bench, coverage and mutants on the patched RTL |
 | `make picture ODB=... PNG=...` | a layout picture of a database |
 

@@ -12,19 +12,21 @@ margin=${HOLD_ECO_MARGIN:-6}
 base=build/$config/results
 work=build/${config}_repair
 spef=${HOLD_SPEF_DIR:-build/signoff/timing/$config/parasitics}
-flow="make --no-print-directory -f $FLOW_HOME/Makefile DESIGN_CONFIG=$PWD/flow/$level/config.mk WORK_HOME=$PWD/$work"
+flow() {
+  make --no-print-directory -f $FLOW_HOME/Makefile DESIGN_CONFIG=$PWD/flow/$level/config.mk WORK_HOME=$PWD/$work "$@"
+}
 
 # one session: stem, input, mode, whether it repairs slew and capacitance, whether it guides the unrouted nets, output
 session() {
-  $flow run RUN_SCRIPT=$PWD/flow/scripts/routed_repair.tcl RUN_LOG_NAME_STEM=$1 HOLD_INPUT=$PWD/$2 \
+  flow run RUN_SCRIPT=$PWD/flow/scripts/routed_repair.tcl RUN_LOG_NAME_STEM=$1 HOLD_INPUT=$PWD/$2 \
     HOLD_SDC=$PWD/constraints/$level.$3.sdc HOLD_SPEF_DIR=$PWD/$spef HOLD_ECO_MARGIN=$margin \
     ROUTED_REPAIR_DESIGN=$4 ROUTED_REPAIR_GUIDES=$5 HOLD_OUTPUT=$PWD/$work/results/$6
 }
 
 # the new buffers' nets, incrementally, and the flow's own finish
 finish() {
-  $flow run RUN_SCRIPT=$PWD/eco/scripts/eco_route.tcl RUN_LOG_NAME_STEM=5_repair_route
-  $flow do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+  flow run RUN_SCRIPT=$PWD/eco/scripts/eco_route.tcl RUN_LOG_NAME_STEM=5_repair_route
+  flow do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
   for suffix in odb gds v spef sdc def; do
     cp $work/results/6_final.$suffix $base/6_final.$suffix
   done
@@ -47,7 +49,7 @@ if [ "$config" = "$level" ]; then
   cp $base/6_final.flow.sdc $work/results/5_eco_place.sdc
 
   # registers late on the tree, then slew and capacitance, then hold in the functional mode and in shift
-  $flow run RUN_SCRIPT=$PWD/flow/scripts/port_skew_repair.tcl RUN_LOG_NAME_STEM=5_repair_skew \
+  flow run RUN_SCRIPT=$PWD/flow/scripts/port_skew_repair.tcl RUN_LOG_NAME_STEM=5_repair_skew \
     HOLD_INPUT=$PWD/$base/6_final.flow.odb HOLD_SDC=$PWD/constraints/$level.func.sdc HOLD_SPEF_DIR=$PWD/$spef \
     HOLD_OUTPUT=$PWD/$work/results/5_repair_skew.odb
   session 5_repair_design $work/results/5_repair_skew.odb func 1 0 5_repair_design.odb
@@ -66,7 +68,6 @@ print("miss" if any(item["name"].startswith("slew") and item["status"] != "pass"
 echo "routed_repair: slew before the split round: $found"
 if [ "$found" = miss ]; then
   work=build/${config}_repair_split
-  flow="make --no-print-directory -f $FLOW_HOME/Makefile DESIGN_CONFIG=$PWD/flow/$level/config.mk WORK_HOME=$PWD/$work"
   spef=$split/parasitics
   rm -rf $work
   mkdir -p $work/results

@@ -39,7 +39,6 @@ proc split_slow_loads {} {
   sta::redirect_string_begin
   report_check_types -max_slew -violators
   set text [sta::redirect_string_end]
-  set split 0
   set index 0
   foreach line [split $text "\n"] {
     if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} continue
@@ -67,7 +66,6 @@ proc split_slow_loads {} {
     $buffer setLocation [expr {($driver_x + $load_x) / 2}] [expr {($driver_y + $load_y) / 2}]
     $buffer setPlacementStatus PLACED
     puts "routed_repair: $name split from [$net getName] halfway from [$driver getName]"
-    incr split
   }
 }
 

@@ -260,6 +260,16 @@ slice's and the top's figures are sign-off's; the ECO runs' are the flow's, exce
      - 0
      - 5,997
      - `S10b to S10d <qru_slice_s10_repair.rst>`_
+   * - S11
+     - slice
+     - GDS from an empty build folder by the sign-off script's slice steps, SIGNOFF PASS
+     - +27.8
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 6,047
+     - `S11 <qru_slice_s11.rst>`_
    * - E1
      - slice ECO
      - rounding change on S10, routed, views

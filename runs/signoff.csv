@@ -1,18 +1,18 @@
 name,figure,value
 qru_slice,bench_backsub_cycles,4300
 qru_slice,bench_update_cycles,25534
-qru_slice,cell_area_um2,5996.99
+qru_slice,cell_area_um2,6046.5
 qru_slice,core_area_um2,16968.6
 qru_slice,die_area_um2,17926.1
 qru_slice,excepted_endpoints,0
 qru_slice,exceptions,4
-qru_slice,hold_slack_ns,0.006979
+qru_slice,hold_slack_ns,0.009358
 qru_slice,period_ns,1.176
-qru_slice,power_mw,27.7589
-qru_slice,setup_slack_ns,0.030689
+qru_slice,power_mw,27.7552
+qru_slice,setup_slack_ns,0.027755
 qru_slice,synth_cells,40847
 qru_slice,timed_endpoints,20360
-qru_slice,wire_length_um,231049
+qru_slice,wire_length_um,231769
 qru_slice_eco,bench_backsub_cycles,4300
 qru_slice_eco,bench_update_cycles,25534
 qru_slice_eco,cell_area_um2,6017.65

@@ -7,6 +7,10 @@ set dbu [$block getDbUnitsPerMicron]
 set split_span [expr {30 * $dbu}]
 set split_fanout 5
 
+# a branch may also clock a register or two directly, as row_output's north branch of run T13 did, whose register
+# saw a 256 ps edge; such a register joins the nearer half
+set direct_sinks 2
+
 proc tree_buffer {inst} {
   return [expr {[string match BUF* [[$inst getMaster] getName]] && [regexp {^(clkbuf|delaybuf|sram_clock)} [$inst getName]]}]
 }
@@ -15,17 +19,19 @@ set branches {}
 foreach net [$block getNets] {
   set driver ""
   set loads {}
+  set buffers 0
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       set driver [$iterm getInst]
-    } elseif {[tree_buffer [$iterm getInst]]} {
-      lappend loads $iterm
-    } else {
-      set loads {}
-      break
+      continue
+    }
+    lappend loads $iterm
+    if {[tree_buffer [$iterm getInst]]} {
+      incr buffers
     }
   }
-  if {$driver eq "" || ![tree_buffer $driver] || [llength $loads] < $split_fanout} continue
+  if {$driver eq "" || ![tree_buffer $driver] || $buffers < $split_fanout} continue
+  if {[llength $loads] - $buffers > $direct_sinks} continue
   set xs {}
   set ys {}
   foreach iterm $loads {

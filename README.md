@@ -7,14 +7,16 @@ folds new factor rows into it by Givens rotations, and solves for the state incr
 
 ![qru_slice routed](runs/img/qru_slice_routed.png)
 
-`qru_slice` routed (run S10d): SRAM A at the west edge, B and C back to back at the east with the port logic beside
+`qru_slice` routed (run S11): SRAM A at the west edge, B and C back to back at the east with the port logic beside
 the port edge, the update lane and factor unit between A and B. Flops are red, buffers orange, other cells blue, the
 M5 straps green.
 
 ## Targets
 
 Figures come from the runs named, at the commit given (the commit of the sign-off run, or of the flow for a flow
-figure). `qru_slice` is signed off: its last `signoff run` (run S10d) ended in SIGNOFF PASS. The design as a whole is
+figure). `qru_slice` is signed off: run S10d ended in SIGNOFF PASS, and so did run S11, the slice's steps of
+`make signoff` from an empty build folder at commit d99bea2 (setup +27.8 ps, hold +9.4 ps). The top's figures below
+rest on S10d, since the top has not yet been rebuilt on S11. The design as a whole is
 not signed off: the last `signoff run` of `qru_top` (run T13) ended in SIGNOFF OPEN with slack, clocks,
 electrical and the LVS n-well row (a fault of the command) open. Of the ECO revision, `qru_slice_eco` (run E4) ended in SIGNOFF OPEN on its cell-count goal alone, and `qru_top_eco` (run TE1) in SIGNOFF FAIL: the base top's misses, and a [frozen] exception pattern of its configuration that matched nothing. Every miss stands in `signoff/pending` with its figure and cause.
 
@@ -23,6 +25,7 @@ electrical and the LVS n-well row (a fault of the command) open. Of the ECO revi
 | Six-row UPDATE against a full block | at most 28,000 cycles with two lane multipliers | 25,534 cycles | S10d sign-off bench | 9ebcd4f |
 | Back-substitution of 128 columns | at most 4,500 cycles | 4,300 cycles | S10d sign-off bench | 9ebcd4f |
 | `qru_slice` sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | S10d | 9ebcd4f |
+| `qru_slice` sign-off, rebuilt by the sign-off script from an empty build folder | SIGNOFF PASS | SIGNOFF PASS, 29 checks (28 with the record written) | S11 | d99bea2 |
 | `qru_slice` setup at SS, routed, 850 MHz | met | +30.7 ps | S10d | 9ebcd4f |
 | `qru_slice` hold, routed, every corner and mode | met | +7.0 ps | S10d | 9ebcd4f |
 | `qru_slice` port registers' clock skew | at most 58.8 ps at every corner | 40.9 ps at SS, 38.4 ps at TT, 37.3 ps at FF | S10d | 9ebcd4f |
@@ -80,8 +83,10 @@ Open (each in `signoff/pending` with its figure and cause):
 - Flat timing misses with the top's causes.
 - ECO revision: the slice's change adds 216 cells against the goal of 180 after three attempts (run records E1 to
   E4). The top's change sits on T13 as the flow left it and carries its misses.
-- `make signoff` and `make` have not been run end to end from a clean checkout; the figures above come from the
-  stages run one at a time, as each run record says.
+- `make signoff` has run end to end from an empty build folder only through the slice's steps (run S11, SIGNOFF
+  PASS); the top, the late changes and the own checks of that run are still to come, and `make` has not run end to
+  end. The branch split now also takes a branch net that clocks up to two registers directly (the cause of the top's
+  clock-pin slew in T13), which no run has used yet.
 
 ## Tools
 
@@ -107,7 +112,7 @@ The project needs these tools, as installed on the build machine:
 | `make handoff-copy` | the hand-off folders from results already built |
 | `make eco ECO_LEVEL=qru_slice` (or `qru_top`) | the late change of that level on its routed base: patched synthesis, cone copy with proven reuse, incremental route, split of slow loads, views, slack report |
 | `make eco-scan-flush ECO_LEVEL=...` | the scan flush on that level's ECO netlist |
-| `scripts/routed_repair.sh LEVEL [ECO_CONFIG]` | the repair stage on a routed database: port registers, slew, hold, then a split round on the sign-off parasitics (run by `make signoff` when a timing pass finds a miss) |
+| `scripts/routed_repair.sh LEVEL [ECO_CONFIG]` | the repair stage on a routed database: port registers, slew, hold, then a split round on the sign-off parasitics (run by `make signoff` when a timing pass finds a hold, slew, capacitance or port-skew miss) |
 | `make eco-bench`, `make eco-verify` | the ECO revision's bench, coverage and mutants on the patched RTL |
 | `make picture ODB=... PNG=...` | a layout picture of a database |
 

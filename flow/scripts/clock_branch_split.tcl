@@ -28,6 +28,8 @@ foreach net [$block getNets] {
     lappend loads $iterm
     if {[tree_buffer [$iterm getInst]]} {
       incr buffers
+    } elseif {[llength $loads] - $buffers > $direct_sinks} {
+      break
     }
   }
   if {$driver eq "" || ![tree_buffer $driver] || $buffers < $split_fanout} continue

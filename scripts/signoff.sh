@@ -5,17 +5,14 @@ run_name=signoff
 source scripts/steps.sh
 
 # a timing pass with the sign-off parasitics, and the repair stage on the routed database where it finds a miss in
-# hold, slew, capacitance or port-register skew
+# setup, hold, slew, capacitance or port-register skew
 timing_closure() {
   local level=$1
   local found
   signoff run signoff/$level.toml --only parasitics,slack,electrical,clocks --out build/signoff/timing/$level > /dev/null
-  found=$(python3 -c 'import json, sys
-checks = json.load(open(sys.argv[1]))["checks"]
-items = checks["slack"]["items"] + checks["clocks"]["items"] + [item for item in checks["electrical"]["items"] if item["name"].startswith(("slew", "capacitance"))]
-print("miss" if any(("hold" in item["name"] or "slew" in item["name"] or "capacitance" in item["name"] or "port_skew" in item["name"]) and item["status"] != "pass" for item in items) else "met")' \
-    build/signoff/timing/$level/report.json) || return 1
-  echo "$run_name: $level hold, slew, capacitance and port skew: $found in the timing pass"
+  found=$(scripts/report_miss.py build/signoff/timing/$level/report.json slack:setup slack:hold clocks:port_skew \
+    clocks:slew electrical:slew electrical:capacitance) || return 1
+  echo "$run_name: $level setup, hold, slew, capacitance and port skew: $found in the timing pass"
   if [ "$found" = miss ]; then
     scripts/routed_repair.sh $level
   fi

@@ -45,14 +45,17 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP
 # macros
 SRAM_LEFS = $(ASAP7_DIR)/lef/fakeram_256x128.lef $(ASAP7_DIR)/lef/fakeram7_128x64.lef
 SRAM_LIBS = $(ASAP7_DIR)/lib/NLDM/fakeram_256x128.lib $(ASAP7_DIR)/lib/NLDM/fakeram7_128x64.lib
-export ADDITIONAL_LEFS = $(SRAM_LEFS) $(SLICE_LEF)
+export ADDITIONAL_LEFS = $(SRAM_LEFS) $(SLICE_LEF) $(ASAP7_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 export ADDITIONAL_LIBS = $(SRAM_LIBS) $(SLICE_VIEWS)/qru_slice_slow.lib
 
 # timing corners
+# SLVT is offered to timing repair only, as in the slice: with RVT and LVT alone the repair after the tree left the
+# reciprocal's shared multiplier 60.7 ps short of its margin and sign-off 39.0 ps short (run T13)
+SLVT_LIBS = $(subst PLACEHOLDER,SL,$(1))
 export CORNERS = slow fast
-export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS) $(SLICE_VIEWS)/qru_slice_slow.lib
-export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS) $(SLICE_VIEWS)/qru_slice_fast.lib
-export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(SRAM_LIBS) $(SLICE_VIEWS)/qru_slice_typical.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(call SLVT_LIBS,$(WC_NLDM_LIB_FILES_T)) $(SRAM_LIBS) $(SLICE_VIEWS)/qru_slice_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(call SLVT_LIBS,$(BC_NLDM_LIB_FILES_T)) $(SRAM_LIBS) $(SLICE_VIEWS)/qru_slice_fast.lib
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(call SLVT_LIBS,$(TC_NLDM_LIB_FILES_T)) $(SRAM_LIBS) $(SLICE_VIEWS)/qru_slice_typical.lib
 
 # floorplan: two slice widths and the band wide, two slice heights and the seam tall
 # the band and seam hold about 5,000 um2 of cells beside three srams, and 60 um fills 47% of the rows after
@@ -121,10 +124,15 @@ export PORT_SKEW_REPAIR = 1
 export PORT_SKEW_MOVE = 52
 export PORT_SKEW_TARGET = 30
 export PORT_SKEW_REACH = 25
+# the routed repair's functional session also sizes for setup with the sign-off parasitics, which the slice, meeting
+# setup by 27.8 ps after its flow (run S11), does without
+export ROUTED_SETUP_REPAIR = 1
+export ROUTED_SETUP_MARGIN = 10
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export MIN_CLK_ROUTING_LAYER = M4
 
 # finishing: the slice's own layout is merged, and M8 and M9 get the resistance the platform leaves out
-export ADDITIONAL_GDS = $(SLICE_GDS)
+export ADDITIONAL_GDS = $(SLICE_GDS) $(ASAP7_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+export FILL_CELLS = $(addsuffix R,$(FILL_CELLS_T)) $(addsuffix SL,$(FILL_CELLS_T))
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/final_report.tcl

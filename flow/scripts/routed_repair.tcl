@@ -80,6 +80,14 @@ if {$::env(ROUTED_REPAIR_DESIGN) == 1} {
 } elseif {$::env(ROUTED_REPAIR_DESIGN) == 2} {
   split_slow_loads
 } else {
+  # setup by sizing alone, because a moved pin or a new net would be timed without its routed wire; pin swaps keep
+  # the master and would escape the list of changed cells below
+  if {[env_var_equals ROUTED_SETUP_REPAIR 1] && ![string match *shift* [file tail $::env(HOLD_SDC)]]} {
+    report_worst_slack -max -digits 2
+    repair_timing -setup -setup_margin $::env(ROUTED_SETUP_MARGIN) -skip_pin_swap -skip_gate_cloning -skip_buffering \
+      -skip_buffer_removal -verbose
+    report_worst_slack -max -digits 2
+  }
   repair_timing -hold -hold_margin $::env(HOLD_ECO_MARGIN) -max_buffer_percent 2 -verbose
 }
 

@@ -758,8 +758,10 @@ register leaf carries its 25 fF pin. In runs S8 and T11, where the SRAM pins hun
 broke the 60 ps clock slew limit (189 ps and 200 ps) and delayed the read port's registers (78.6 ps of port skew).
 The top keeps its SRAMs on the builder's macro tree instead: its row buffers' registers sit up to 190 um from their
 SRAMs, and a driver taken from their tree clocked row buffer 0's SRAM 190 ps late (run T12). After the tree, every
-branch net of the top that feeds at least five tree buffers over more than 30 um is cut in two, each half behind a
-copy of its driver at the half's centre (``clock_branch_split.tcl``). A 59 fF branch of the scheduler's tree had
+branch net of the top that feeds at least five tree buffers over more than 30 um, and at most two registers
+directly, is cut in two, each half behind a copy of its driver at the half's centre and each register joining the
+nearer half (``clock_branch_split.tcl``). In run T13 a 120 um branch of ``row_output`` that also clocked one
+register directly was left whole, and gave that register 255.7 ps of clock slew. A 59 fF branch of the scheduler's tree had
 made its leaf buffers take 181 ps and put the word FIFO 165 ps after the row buffers that feed it. The slice's tree
 is built with repeaters every 40 um instead.
 
@@ -780,8 +782,14 @@ read-port registers off the slow branch that three changes to the tree stage lef
 S11). One session then repairs slew and capacitance on placement estimates, with repeaters on nets longer than
 100 um in the slice because the estimate kept a 110 um reset net under 160 ps where its routed wire gave 268.5 ps. One
 repairs hold in the functional mode and one in shift, each with every other cell locked, and the new nets are guided
-and routed incrementally before the flow's own final stage. ``make signoff`` runs it on a level when a timing pass of the
-sign-off command finds a hold, slew or capacitance miss.
+and routed incrementally before the flow's own final stage. In the top, the functional session first resizes cells
+for 10 ps of setup margin, without new buffers, pin swaps or clones, so that every changed net keeps a route that the
+sign-off parasitics describe. ``make signoff`` runs the stage on a level when a timing pass of the sign-off command
+finds a setup, hold, slew, capacitance or port-skew miss.
+
+Both levels are synthesized to LVT and RVT cells, and SLVT cells are offered to timing repair only, because ABC maps
+nearly half of a slice's cells to SLVT when it may. The top has offered them since run T14, because run T13, with
+RVT and LVT alone, ended 39.0 ps short of setup on the reciprocal's shared multiplier.
 
 In the top, the four slices are sinks of the macro tree, and the builder balances them with the delay that their
 views carry. The project's flat timing session measures insertion delay over the whole hierarchy (run T10).

@@ -127,7 +127,7 @@ export PORT_SKEW_REACH = 25
 # the routed repair's functional session also sizes for setup with the sign-off parasitics, which the slice, meeting
 # setup by 27.8 ps after its flow (run S11), does without
 export ROUTED_SETUP_REPAIR = 1
-export ROUTED_SETUP_MARGIN = 10
+export ROUTED_SETUP_MARGIN = 20
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export MIN_CLK_ROUTING_LAYER = M4

@@ -83,6 +83,13 @@ if {$::env(ROUTED_REPAIR_DESIGN) == 1} {
   # setup by sizing alone, because a moved pin or a new net would be timed without its routed wire; pin swaps keep
   # the master and would escape the list of changed cells below
   if {[env_var_equals ROUTED_SETUP_REPAIR 1] && ![string match *shift* [file tail $::env(HOLD_SDC)]]} {
+    # the repair checks the wire estimates before it starts, though the read parasitics time every routed net
+    source $::env(LAYER_PARASITICS_FILE)
+
+    # a swapped master marks its nets for the global router, which crashes unless it has been started (signal 11 in
+    # grt::GlobalRouter::addDirtyNet); once started, it takes the wires off every net that a change touches
+    source $::env(FASTROUTE_TCL)
+    global_route -start_incremental
     report_worst_slack -max -digits 2
     repair_timing -setup -setup_margin $::env(ROUTED_SETUP_MARGIN) -skip_pin_swap -skip_gate_cloning -skip_buffering \
       -skip_buffer_removal -verbose

@@ -783,8 +783,8 @@ S11). One session then repairs slew and capacitance on placement estimates, with
 100 um in the slice because the estimate kept a 110 um reset net under 160 ps where its routed wire gave 268.5 ps. One
 repairs hold in the functional mode and one in shift, each with every other cell locked, and the new nets are guided
 and routed incrementally before the flow's own final stage. In the top, the functional session first resizes cells
-for 20 ps of setup margin, without new buffers, pin swaps or clones, so that every changed net keeps a route that the
-sign-off parasitics describe. ``make signoff`` runs the stage on a level when a timing pass of the sign-off command
+for 20 ps of setup margin, without new buffers, pin swaps or clones, so that the sign-off parasitics still describe
+every net while it runs. ``make signoff`` runs the stage on a level when a timing pass of the sign-off command
 finds a setup, hold, slew, capacitance or port-skew miss.
 
 Both levels are synthesized to LVT and RVT cells, and SLVT cells are offered to timing repair only, because ABC maps

@@ -61,7 +61,7 @@ fi
 # a second round splits the loads that the repaired database's own sign-off parasitics still put over the slew limit
 split=build/signoff/timing/$config/split
 signoff run signoff/$config.toml --only parasitics,electrical --out $split > /dev/null || true
-found=$(scripts/report_miss.py $split/report.json electrical:slew)
+found=$(scripts/report_miss.py $split/report.json 'electrical:slew/*')
 echo "routed_repair: slew before the split round: $found"
 if [ "$found" = miss ]; then
   work=build/${config}_repair_split

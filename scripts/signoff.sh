@@ -10,8 +10,8 @@ timing_closure() {
   local level=$1
   local found
   signoff run signoff/$level.toml --only parasitics,slack,electrical,clocks --out build/signoff/timing/$level > /dev/null
-  found=$(scripts/report_miss.py build/signoff/timing/$level/report.json slack:setup slack:hold clocks:port_skew \
-    clocks:slew electrical:slew electrical:capacitance) || return 1
+  found=$(scripts/report_miss.py build/signoff/timing/$level/report.json 'slack:*setup/*' 'slack:*hold/*' \
+    'clocks:port_skew/*' 'clocks:slew/*' 'electrical:slew/*' 'electrical:capacitance/*') || return 1
   echo "$run_name: $level setup, hold, slew, capacitance and port skew: $found in the timing pass"
   if [ "$found" = miss ]; then
     scripts/routed_repair.sh $level

@@ -270,6 +270,16 @@ slice's and the top's figures are sign-off's; the ECO runs' are the flow's, exce
      - 0
      - 6,047
      - `S11 <qru_slice_s11.rst>`_
+   * - S12
+     - slice
+     - S11 repeated on a new machine from an empty build folder at e9138eb, SIGNOFF PASS
+     - +27.8
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 6,047
+     - `S11 <qru_slice_s11.rst>`_
    * - E1
      - slice ECO
      - rounding change on S10, routed, views

@@ -72,8 +72,7 @@ slice under the top's figures (run T13 used S10d). The layout picture ``img/qru_
 Run S12 repeated the same four steps on a new machine, from another empty build folder, at commit e9138eb (the
 changes since d99bea2 touch only the top's configuration and the repair stage's setup session, which the slice does
 not enable). The flow took 73 minutes, the timing pass and repair stage 57, the views 2 and ``signoff run`` 18, at 8
-threads with other runs beside them. Every step and
-figure came out as in S11: the same eight ``rd_rsp_data`` registers moved, the same six leaf-buffer inputs split,
-and ``signoff run signoff/qru_slice.toml`` ended in SIGNOFF PASS with its ``record`` check passing against S11's
-recorded figures (setup +27.8 ps, hold +9.4 ps, port skew 40.1 ps, clock-pin slew 36.3 ps). S12's database is the
-slice under run T14.
+threads with other runs beside them. Every step and figure came out as in S11: the same eight ``rd_rsp_data``
+registers moved, the same six leaf-buffer inputs split, and ``signoff run signoff/qru_slice.toml`` ended in SIGNOFF
+PASS with its ``record`` check passing against S11's recorded figures (setup +27.8 ps, hold +9.4 ps, port skew 40.1
+ps, clock-pin slew 36.3 ps). S12's database is the slice under run T14.

@@ -30,7 +30,8 @@ step top-repair timing_closure qru_top
 step top-views make -s top-views
 step signoff-qru_top signoff run signoff/qru_top.toml
 
-# the late changes on both routed bases, each level with its own sign-off
+# the late changes on both routed bases, each level with its own sign-off, which reads the patched RTL and bench
+step eco-src make -s eco-src
 step eco-qru_slice make -s eco ECO_LEVEL=qru_slice
 step signoff-qru_slice_eco signoff run signoff/qru_slice_eco.toml
 step eco-qru_top make -s eco ECO_LEVEL=qru_top

@@ -326,3 +326,65 @@ The 175 ps kept in the base for this change held: the output stage keeps 202.7 p
 
 The open goal is the cell count, 216 against 180, kept in ``signoff/pending`` after the three attempts above. The
 scan flush passes on E4's netlist (4 chains, 1,202 to 1,208 flops, ``make eco-scan-flush``).
+
+E5
+--
+
+Run E5 is the same change on the signed-off base of run S12, by ``make eco ECO_LEVEL=qru_slice`` on 4 threads at
+commit e9138eb, with no change to the ECO stages since E4::
+
+    eco: 47 changed endpoints proven equal to the new netlist
+    eco: 38 nets of the base reused; proofs of candidates: 77 proven, 7 differ, 0 undecided
+    eco: 218 cells added (6 registers, 4 by repair), 41 gates swept, 0 registers removed
+    eco: 0 of 47178 base instances moved (limit 471)
+    eco: 341 nets to route
+
+The detailed router ended with no violation after five iterations (1,291, 185, 175, 14, 0), in 28 minutes of its
+39-minute stage. The ECO's sign-off parasitics put no pin over the slew limit, so stage 5 split nothing. Slack with
+the flow's SDC, one corner a session (``make eco-report``; the changed registers carry the 175 ps kept in the flow,
+so their sign-off figure is 175 ps more):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 17 17 18 18
+
+   * - Figure (ps)
+     - S12, SS
+     - E5, SS
+     - S12, FF
+     - E5, FF
+   * - setup into the changed and new registers, sign-off uncertainty
+     - 194.2
+     - 180.0
+     - 390.5
+     - 383.6
+   * - hold into the changed and new registers
+     - 73.7
+     - 73.8
+     - 23.4
+     - 27.1
+   * - worst setup of the design, flow SDC
+     - 19.2
+     - 5.0
+     - 196.9
+     - 196.5
+   * - worst hold of the design
+     - 33.7
+     - 33.5
+     - 9.4
+     - 9.2
+
+The output stage keeps 180.0 ps at SS after the change, above the 175 ps kept for it. The first ``signoff run`` of
+E5 failed design, bench, coverage, mutants, power and IR: the patched RTL and bench that the ECO configuration reads
+(``make eco-src``) had not been made in the empty build folder, and ``scripts/signoff.sh`` now makes them before the
+ECO sign-offs. Run again after ``make eco-src``, ``signoff run signoff/qru_slice_eco.toml --record``::
+
+    PASS  frozen       6 of 6 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  slack        36 of 36 items passed
+    OPEN  goals        2 of 3 items passed
+            fail cells_added: 218 (at most 180)
+    SIGNOFF OPEN qru_slice_eco (not signed off): 28 passed; open: goals
+
+Sign-off setup is +27.0 ps and hold +9.2 ps. The cell count (218 against 180) stays the one open goal. The scan
+flush was not run on E5's netlist.

@@ -13,6 +13,8 @@ qru_slice,setup_slack_ns,0.027755
 qru_slice,synth_cells,40847
 qru_slice,timed_endpoints,20360
 qru_slice,wire_length_um,231769
+qru_slice_eco,bench_backsub_cycles,4300
+qru_slice_eco,bench_update_cycles,25534
 qru_slice_eco,cell_area_um2,6067.2
 qru_slice_eco,core_area_um2,16968.6
 qru_slice_eco,die_area_um2,17926.1
@@ -21,6 +23,7 @@ qru_slice_eco,exceptions,4
 qru_slice_eco,hold_slack_ns,0.009233
 qru_slice_eco,moved_cells_pct,0
 qru_slice_eco,period_ns,1.176
+qru_slice_eco,power_mw,27.8167
 qru_slice_eco,setup_slack_ns,0.026986
 qru_slice_eco,synth_cells,40927
 qru_slice_eco,timed_endpoints,20384

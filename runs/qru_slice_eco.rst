@@ -387,4 +387,4 @@ ECO sign-offs. Run again after ``make eco-src``, ``signoff run signoff/qru_slice
     SIGNOFF OPEN qru_slice_eco (not signed off): 28 passed; open: goals
 
 Sign-off setup is +27.0 ps and hold +9.2 ps. The cell count (218 against 180) stays the one open goal. The scan
-flush was not run on E5's netlist.
+flush passes on E5's netlist (4 chains, 1,202 to 1,208 flops, ``make eco-scan-flush``).

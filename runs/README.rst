@@ -320,6 +320,16 @@ slice's and the top's figures are sign-off's; the ECO runs' are the flow's, exce
      - 0
      - \-
      - `E4 <qru_slice_eco.rst>`_
+   * - E5
+     - slice ECO
+     - rounding change on S12, proven reuse, routed, views, sign-off (SIGNOFF OPEN on the cell count)
+     - +27.0
+     - 0
+     - +9.2
+     - \-
+     - 0
+     - 6,067
+     - `E5 <qru_slice_eco.rst>`_
    * - T12
      - top
      - GDS and sign-off without repair after global route; RTL of 1a7b07b, S9's views

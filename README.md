@@ -22,24 +22,23 @@ electrical and the LVS n-well row (a fault of the command) open. Of the ECO revi
 
 | Target | Bound | Measured | Run | Commit |
 |---|---|---|---|---|
-| Six-row UPDATE against a full block | at most 28,000 cycles with two lane multipliers | 25,534 cycles | S10d sign-off bench | 9ebcd4f |
-| Back-substitution of 128 columns | at most 4,500 cycles | 4,300 cycles | S10d sign-off bench | 9ebcd4f |
-| `qru_slice` sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | S10d | 9ebcd4f |
-| `qru_slice` sign-off, rebuilt by the sign-off script from an empty build folder | SIGNOFF PASS | SIGNOFF PASS, 29 checks (28 with the record written) | S11 | d99bea2 |
-| `qru_slice` setup at SS, routed, 850 MHz | met | +30.7 ps | S10d | 9ebcd4f |
-| `qru_slice` hold, routed, every corner and mode | met | +7.0 ps | S10d | 9ebcd4f |
-| `qru_slice` port registers' clock skew | at most 58.8 ps at every corner | 40.9 ps at SS, 38.4 ps at TT, 37.3 ps at FF | S10d | 9ebcd4f |
-| `qru_slice` slew | at most 200 ps | met, worst 191 ps | S10d | 9ebcd4f |
-| `qru_slice` clock-pin slew | at most 60 ps at TT | 37.9 ps | S10d | 9ebcd4f |
-| `qru_slice` DRC, LVS, routing | clean | clean | S10d | 9ebcd4f |
-| `qru_slice` static IR drop | at most 1.0% | 0.79% VDD, 0.62% VSS | S10d | 9ebcd4f |
-| `qru_slice` die area | at most 17,927 um2 | 17,926 um2 (171.558 x 104.49 um) | S10d | 9ebcd4f |
+| Six-row UPDATE against a full block | at most 28,000 cycles with two lane multipliers | 25,534 cycles | S12 sign-off bench | e9138eb |
+| Back-substitution of 128 columns | at most 4,500 cycles | 4,300 cycles | S12 sign-off bench | e9138eb |
+| `qru_slice` sign-off, rebuilt by the sign-off script's slice steps from an empty build folder | SIGNOFF PASS | SIGNOFF PASS, 29 checks | S12 (S11 at d99bea2 the same) | e9138eb |
+| `qru_slice` setup at SS, routed, 850 MHz | met | +30.7 ps register to register, +27.8 ps to an output | S12 | e9138eb |
+| `qru_slice` hold, routed, every corner and mode | met | +9.4 ps | S12 | e9138eb |
+| `qru_slice` port registers' clock skew | at most 58.8 ps at every corner | 40.1 ps at SS, 37.8 ps at TT, 36.8 ps at FF | S12 | e9138eb |
+| `qru_slice` slew | at most 200 ps | met, worst 193 ps | S12 | e9138eb |
+| `qru_slice` clock-pin slew | at most 60 ps at TT | 36.3 ps | S12 | e9138eb |
+| `qru_slice` DRC, LVS, routing | clean | clean | S12 | e9138eb |
+| `qru_slice` static IR drop | at most 1.0% | 0.83% VDD, 0.63% VSS | S12 | e9138eb |
+| `qru_slice` die area | at most 17,927 um2 | 17,926 um2 (171.558 x 104.49 um) | S12 | e9138eb |
 | `qru_slice` starting utilization | 46% | 44.9% after routing | S10 | 78b6a23 |
 | `qru_slice` plain channel between B and C | at most 12 um | 2.18 um, no cells | S10 | 78b6a23 |
-| `qru_slice` SLVT share | at most 25% | 0.40% | S10 | 78b6a23 |
-| `qru_slice` cells at synthesis | 75,000 ceiling (1.5 times the 50,000 cells setting) | 40,847 (37,577 logic cells) | S10d | 9ebcd4f |
-| `qru_slice` coverage and mutants | 90% lines and branches; 85% and 70% of mutants | 99.2%, 98.3%; 30 of 30, 17 of 20 | S10d | 9ebcd4f |
-| `qru_slice` power on the workload | reported | 27.8 mW | S10d | 9ebcd4f |
+| `qru_slice` SLVT share | at most 25% | SLVT_SLICE | S12 | e9138eb |
+| `qru_slice` cells at synthesis | 75,000 ceiling (1.5 times the 50,000 cells setting) | 40,847 (37,577 logic cells) | S12 | e9138eb |
+| `qru_slice` coverage and mutants | 90% lines and branches; 85% and 70% of mutants | 99.2%, 98.3%; 30 of 30, 17 of 20 | S12 | e9138eb |
+| `qru_slice` power on the workload | reported | 27.8 mW | S12 | e9138eb |
 | `qru_top` setup at SS, routed | met | -39.0 ps, 82 endpoints | T13 | 8174c9f |
 | `qru_top` hold, routed | met | -17.1 ps at SS (1 endpoint), -19.2 ps at FF (6) | T13 | 8174c9f |
 | `qru_top` port registers' clock skew | at most 58.8 ps | 81.7 ps at SS, 6 of 400 over | T13 | 8174c9f |
@@ -56,10 +55,11 @@ electrical and the LVS n-well row (a fault of the command) open. Of the ECO revi
 | N-well taps in the merged top GDS (own check standing in for LVS wells) | every n-well tapped | pass on both revisions (2,154 n-wells) | T13 | 8174c9f |
 | Four-state reset | no unknown control output | 4 of 4 runs pass | own check | 8174c9f |
 | Scan flush | every chain | 4 slice and 21 top chains pass on both revisions (lengths 42 to 1,436) | S10d, T13, E4, TE1 | 8174c9f |
-| ECO slice: rounding change, instances moved | at most 1% (464) | 0 | E4 | 8174c9f |
-| ECO slice: cells added | about 120 gates (goal at most 180) | 216 (6 registers), 40 swept | E4 | 8174c9f |
-| ECO slice: setup kept on the lane's output stage | at least 175 ps at SS | 239.0 ps before the change, 202.7 ps after | S10d, E4 | 8174c9f |
-| ECO slice: sign-off | SIGNOFF PASS | SIGNOFF OPEN, only the cell-count goal open | E4 | db5687e |
+| ECO slice: rounding change, instances moved | at most 1% (471) | 0 | E5 | e9138eb |
+| ECO slice: cells added | about 120 gates (goal at most 180) | 218 (6 registers), 41 swept | E5 | e9138eb |
+| ECO slice: setup kept on the lane's output stage | at least 175 ps at SS | 194.2 ps before the change, 180.0 ps after | S12, E5 | e9138eb |
+| ECO slice: sign-off | SIGNOFF PASS | SIGNOFF OPEN, only the cell-count goal open (setup +27.0 ps, hold +9.2 ps) | E5 | e9138eb |
+| ECO slice: scan flush | every chain | 4 chains pass (1,202 to 1,208 flops) | E5 | e9138eb |
 | ECO top: tiny-diagonal change, instances moved | at most 1% (511) | 0 | TE1 | 8174c9f |
 | ECO top: cells added | about 40 gates and two flops | 28 (4 registers), 8 swept | TE1 | 8174c9f |
 | ECO top: sign-off | SIGNOFF PASS | SIGNOFF FAIL: the base's setup, hold, skew and slew misses, and the frozen clock tree on two kept flops whose exception pattern matched nothing (corrected, not rerun) | TE1 | db5687e |

@@ -350,6 +350,16 @@ slice's and the top's figures are sign-off's; the ECO runs' are the flow's, exce
      - 0
      - 6,400
      - `T13 <qru_top_t13.rst>`_
+   * - T14
+     - top
+     - GDS and sign-off of the flow's database (routed repair stopped on DRT-1231); SLVT for repair, wider branch split; S12's views and layout
+     - -104.2
+     - -3,334
+     - -25.7
+     - 0
+     - 0
+     - 6,308
+     - `T14 <qru_top_t14.rst>`_
    * - TE1
      - top ECO
      - tiny-diagonal change on T13, proven reuse, routed, views, sign-off

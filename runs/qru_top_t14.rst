@@ -76,3 +76,74 @@ The port-register session found no earlier leaf of the same gate within reach fo
 none. The slew session added 48 buffers on placement estimates. The setup sizing took the functional session's
 worst slack, with the sign-off parasitics of the flow's database, from -104.2 ps to +3.0 ps by 73 resized cells, 59
 of them swapped to a faster threshold voltage, and the hold session added 197 buffers (none in shift).
+
+The incremental route of the 630 nets stopped 40 minutes in, during its second optimization pass (3,306, then 297
+violations), on a pin that no repair had touched::
+
+    [ERROR DRT-1231] Pin u_backsub.u_lane_odd.carry\[18\]$_DFFE_PP_/SI does not have access point
+    Error: eco_route.tcl, 73 DRT-1231
+
+``scripts/routed_repair.sh`` ran the route once, so the stage failed and left the flow's database in place. The
+ECO's route stage already clears the named pin's net and routes again on this error, and the repair stage now does
+the same (up to three runs); that retry has not run yet.
+
+Sign-off of the flow's database
+-------------------------------
+
+The run's chain went on to the views and ``signoff run signoff/qru_top.toml --record`` without noticing that the
+repair had stopped, so the recorded sign-off is that of T14 as the flow left it, with S12's views (32 minutes, DRC
+included)::
+
+    OPEN  electrical   slew/func/SS: 110 pins over; worst u_row_output.u_clock_gate.u_icg/ENA 0.4587 ns (at most 0.32)
+    OPEN  slack        setup/func/SS: -0.10416 ns, u_row_scheduler.inject_request to u_row_input.west_data[114];
+                       71 of 12122 endpoints miss, by 3.334 ns in all
+                       hold/func/FF: -0.02565 ns, scan_in[17] to u_row_scheduler.writeback_buffer SI; 150 miss
+    OPEN  clocks       port_skew/func/SS/clk: 0.077781 ns (at most 0.0588), 5 of 400 port registers over
+                       slew/func/TT: 98.692 ps (at most 60), u_row_output.response_final_beat[0]; 2 of 5778 pins over
+    PASS  ir           2 of 2 items passed
+    OPEN  lvs          wells: 1380 n-wells reach no tap (the 'tool:' row, same coordinates as T10 to T13)
+    PASS  drc          3 of 3 items passed
+    PASS  levels       1 of 1 items passed
+    PASS  goals        3 of 3 items passed
+    SIGNOFF OPEN qru_top (not signed off): 25 passed; open: lvs, slack, clocks, electrical
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Sign-off figure
+     - T13 (S10d's slice)
+     - T14, flow's database (S12's slice)
+   * - setup at SS
+     - -39.0 ps, 82 endpoints
+     - -104.2 ps, 71 endpoints, -3.33 ns in all
+   * - hold, worst corner
+     - -19.2 ps at FF, 6 endpoints
+     - -39.7 ps at SS (1 endpoint), -25.7 ps at FF (150)
+   * - port skew at SS
+     - 81.7 ps, 6 of 400 over
+     - 77.8 ps, 5 of 400 over
+   * - clock-pin slew at TT
+     - 255.7 ps, 3 pins
+     - 98.7 ps, 2 pins
+   * - slew pins over at SS
+     - 81
+     - 110
+   * - tree stage setup after repair (placement estimate)
+     - -60.7 ps
+     - -13.0 ps
+   * - hold buffers of the tree stage
+     - 4,406
+     - 3,545
+
+The branch split and SLVT did what they were for at the tree stage: the clock-pin slew fell from 255.7 to 98.7 ps and
+the tree stage's setup from -60.7 to -13.0 ps. The routed setup is worse than T13's because of one net that the
+tree stage did not see: the 86-load select of ``row_input``'s west data, whose far loads have 419 ps of slew after
+routing and which only the routed repair stage's slew session repairs in the top. Hold, port skew and the slew pins
+are what the routed repair stage is for, and it did not finish.
+
+The project's own checks on T14's flow database with S12: scan flush (4 and 21 chains), SLVT share (0.42% and
+1.21%) and tap check pass; flat timing misses with the top's own paths (setup -104.2 ps, hold -50.3 ps at SS and
+-23.3 ps at FF).
+
+Next: the repair stage again on T14 with the retry on DRT-1231, and sign-off of its result.

@@ -14,11 +14,13 @@ M5 straps green.
 ## Targets
 
 Figures come from the runs named, at the commit given (the commit of the sign-off run, or of the flow for a flow
-figure). `qru_slice` is signed off: run S10d ended in SIGNOFF PASS, and so did run S11, the slice's steps of
-`make signoff` from an empty build folder at commit d99bea2 (setup +27.8 ps, hold +9.4 ps). The top's figures below
-rest on S10d, since the top has not yet been rebuilt on S11. The design as a whole is
-not signed off: the last `signoff run` of `qru_top` (run T13) ended in SIGNOFF OPEN with slack, clocks,
-electrical and the LVS n-well row (a fault of the command) open. Of the ECO revision, `qru_slice_eco` (run E4) ended in SIGNOFF OPEN on its cell-count goal alone, and `qru_top_eco` (run TE1) in SIGNOFF FAIL: the base top's misses, and a [frozen] exception pattern of its configuration that matched nothing. Every miss stands in `signoff/pending` with its figure and cause.
+figure). `qru_slice` is signed off: runs S11 (commit d99bea2) and S12 (e9138eb, on a new machine), the slice's steps
+of `make signoff` from an empty build folder, both ended in SIGNOFF PASS with the same figures. The design as a whole
+is not signed off. The last `signoff run` of `qru_top` (run T14, on S12) ended in SIGNOFF OPEN with slack, clocks,
+electrical and the LVS n-well row (a fault of the command) open; it signed off the top as the flow left it, because
+the repair stage on the routed database stopped in its incremental route (DRT-1231). Of the ECO revision,
+`qru_slice_eco` (run E5, on S12) ended in SIGNOFF OPEN on its cell-count goal alone, and `qru_top_eco` was last run
+on T13 (run TE1, SIGNOFF FAIL). Every miss stands in `signoff/pending` with its figure and cause.
 
 | Target | Bound | Measured | Run | Commit |
 |---|---|---|---|---|
@@ -35,58 +37,63 @@ electrical and the LVS n-well row (a fault of the command) open. Of the ECO revi
 | `qru_slice` die area | at most 17,927 um2 | 17,926 um2 (171.558 x 104.49 um) | S12 | e9138eb |
 | `qru_slice` starting utilization | 46% | 44.9% after routing | S10 | 78b6a23 |
 | `qru_slice` plain channel between B and C | at most 12 um | 2.18 um, no cells | S10 | 78b6a23 |
-| `qru_slice` SLVT share | at most 25% | SLVT_SLICE | S12 | e9138eb |
+| `qru_slice` SLVT share | at most 25% | 0.42% | S12 | e9138eb |
 | `qru_slice` cells at synthesis | 75,000 ceiling (1.5 times the 50,000 cells setting) | 40,847 (37,577 logic cells) | S12 | e9138eb |
 | `qru_slice` coverage and mutants | 90% lines and branches; 85% and 70% of mutants | 99.2%, 98.3%; 30 of 30, 17 of 20 | S12 | e9138eb |
 | `qru_slice` power on the workload | reported | 27.8 mW | S12 | e9138eb |
-| `qru_top` setup at SS, routed | met | -39.0 ps, 82 endpoints | T13 | 8174c9f |
-| `qru_top` hold, routed | met | -17.1 ps at SS (1 endpoint), -19.2 ps at FF (6) | T13 | 8174c9f |
-| `qru_top` port registers' clock skew | at most 58.8 ps | 81.7 ps at SS, 6 of 400 over | T13 | 8174c9f |
-| `qru_top` clock-pin slew | at most 60 ps at TT | 255.7 ps on 3 pins | T13 | 8174c9f |
-| `qru_top` slew | at most 320 ps | 81 pins over at SS, worst 424 ps | T13 | 8174c9f |
-| `qru_top` static IR drop, fed at bumps 50 um apart | at most 2.0% | 1.32% VDD, 1.38% VSS | T13 | 8174c9f |
-| `qru_top` die area | at most 90,434 um2 | 90,433 um2 (405.276 x 223.14 um) | T13 | 8174c9f |
-| `qru_top` DRC, routing and LVS | clean | DRC deck clean, router 0 violations, LVS clean but for the n-well finding listed as a fault of the command | T13 | 8174c9f |
-| `qru_top` cells at synthesis | 48,000 ceiling (1.5 times the 32,000 cells setting) | 42,130 (38,318 logic cells) | T13 | 8174c9f |
-| `qru_top` SLVT share | at most 25% | 0% | T13 | 8174c9f |
+| `qru_top` setup at SS, routed | met | -104.2 ps, 71 endpoints (flow's database, repair stage stopped) | T14 | a1a7b68 |
+| `qru_top` hold, routed | met | -39.7 ps at SS (1 endpoint), -25.7 ps at FF (150) | T14 | a1a7b68 |
+| `qru_top` port registers' clock skew | at most 58.8 ps | 77.8 ps at SS, 5 of 400 over | T14 | a1a7b68 |
+| `qru_top` clock-pin slew | at most 60 ps at TT | 98.7 ps on 2 pins | T14 | a1a7b68 |
+| `qru_top` slew | at most 320 ps | 110 pins over at SS, worst 459 ps | T14 | a1a7b68 |
+| `qru_top` static IR drop, fed at bumps 50 um apart | at most 2.0% | 1.22% VDD, 1.30% VSS | T14 | a1a7b68 |
+| `qru_top` die area | at most 90,434 um2 | 90,433 um2 (405.276 x 223.14 um) | T14 | a1a7b68 |
+| `qru_top` DRC, routing and LVS | clean | DRC deck clean, router 0 violations, LVS clean but for the n-well finding listed as a fault of the command | T14 | a1a7b68 |
+| `qru_top` cells at synthesis | 48,000 ceiling (1.5 times the 32,000 cells setting) | 42,130 (38,318 logic cells) | T14 | a1a7b68 |
+| `qru_top` SLVT share | at most 25% | 1.21% | T14 | a1a7b68 |
 | IR split, slice plus top, per rail | at most 3% | 2.11% VDD, 2.00% VSS | S10d, T13 | 8174c9f |
-| Flat timing of the hierarchy | met | setup -39.0 ps, hold -26.0 ps (SS) and -12.4 ps (FF) | S10d, T13 | 8174c9f |
+| Flat timing of the hierarchy | met | setup -104.2 ps, hold -50.3 ps (SS) and -23.3 ps (FF) | S12, T14 | a1a7b68 |
 | Idle standard-cell power | at most 15% of full load | 4.62% (2.94 mW idle, 63.6 mW on the workload, SRAMs left out) | S10d, T13 | 8174c9f |
-| N-well taps in the merged top GDS (own check standing in for LVS wells) | every n-well tapped | pass on both revisions (2,154 n-wells) | T13 | 8174c9f |
-| Four-state reset | no unknown control output | 4 of 4 runs pass | own check | 8174c9f |
-| Scan flush | every chain | 4 slice and 21 top chains pass on both revisions (lengths 42 to 1,436) | S10d, T13, E4, TE1 | 8174c9f |
+| N-well taps in the merged top GDS (own check standing in for LVS wells) | every n-well tapped | pass (2,154 n-wells; TE1's ECO GDS passed at 8174c9f) | T14 | a1a7b68 |
+| Four-state reset | no unknown control output | 4 of 4 runs pass | own check | e9138eb |
+| Scan flush | every chain | 4 slice and 21 top chains pass (lengths 42 to 1,433); TE1's top ECO netlist passed at 8174c9f | S12, T14, E5 | a1a7b68 |
 | ECO slice: rounding change, instances moved | at most 1% (471) | 0 | E5 | e9138eb |
 | ECO slice: cells added | about 120 gates (goal at most 180) | 218 (6 registers), 41 swept | E5 | e9138eb |
 | ECO slice: setup kept on the lane's output stage | at least 175 ps at SS | 194.2 ps before the change, 180.0 ps after | S12, E5 | e9138eb |
 | ECO slice: sign-off | SIGNOFF PASS | SIGNOFF OPEN, only the cell-count goal open (setup +27.0 ps, hold +9.2 ps) | E5 | e9138eb |
 | ECO slice: scan flush | every chain | 4 chains pass (1,202 to 1,208 flops) | E5 | e9138eb |
-| ECO top: tiny-diagonal change, instances moved | at most 1% (511) | 0 | TE1 | 8174c9f |
+| ECO top: tiny-diagonal change on T13, instances moved | at most 1% (511) | 0 | TE1 | 8174c9f |
 | ECO top: cells added | about 40 gates and two flops | 28 (4 registers), 8 swept | TE1 | 8174c9f |
-| ECO top: sign-off | SIGNOFF PASS | SIGNOFF FAIL: the base's setup, hold, skew and slew misses, and the frozen clock tree on two kept flops whose exception pattern matched nothing (corrected, not rerun) | TE1 | db5687e |
+| ECO top: sign-off, on T13 (not rerun on T14) | SIGNOFF PASS | SIGNOFF FAIL: the base's setup, hold, skew and slew misses, and the frozen clock tree on two kept flops whose exception pattern matched nothing (corrected, not rerun) | TE1 | db5687e |
 
 ## Status
 
 Closed: the specification, the reference model, the RTL of both levels at full size with the changes since its
 freeze named in the plan (section RTL freeze), the testbench and the slice's own bench (all runs pass, mutants and
 coverage in CI), constraints of both levels in both modes with one shift clock per clock port at the top, scan
-chains with buffered ports on both levels, `qru_slice` to SIGNOFF PASS (run S10d, after the repair stage on the
-routed database moved eight read-port registers to an earlier leaf and split one slow load), the top's grid (IR drop
-and the IR split met), the top's DRC, the four-state reset check, the late changes' specification, model, cases and
-patches, the physical ECO stages with SAT-proven reuse of base nets, both late changes applied by script to the routed bases (runs E4 and TE1, no instance moved, routed clean, scan flush passing), and the hand-off views of both revisions and both levels (`make handoff-copy` from the built results). CI (`make ci`) passed from a clean clone with an empty HOME in 19.4 minutes at commit 0427aaf, with three
-sign-off runs on the same machine beside it.
+chains with buffered ports on both levels, `qru_slice` to SIGNOFF PASS (runs S11 and S12, the slice's steps of
+`make signoff` from an empty build folder, S12 on a new machine with the same figures), the top's grid (IR drop and
+the IR split met), the top's DRC, the four-state reset check, the late changes' specification, model, cases and
+patches, the physical ECO stages with SAT-proven reuse of base nets, the slice's late change on S12 (run E5, no
+instance moved, routed clean, scan flush passing, SIGNOFF OPEN on its cell count alone), and the hand-off views of
+both revisions and both levels as built in earlier runs (`make handoff-copy`). CI (`make ci`) passed from a clean
+clone with an empty HOME at commit e9138eb, in 34 minutes (above its 20-minute aim) with a top flow, a slice ECO and a slice sign-off on the
+same machine beside it (19.4 minutes at 0427aaf with less beside it).
 
 Open (each in `signoff/pending` with its figure and cause):
-- `qru_top` (run T13): setup (-39.0 ps), hold (-19.2 ps on six scan inputs), port skew (81.7 ps), clock-pin slew
-  (255.7 ps) and 81 slew pins. The clock latency trim halved the skew and setup misses of T12; what is left sits on
-  one 120 um branch net of `row_output` that the branch split skips (run record T13). The repair stage on the routed
-  database has not run on T13, so that the top's late change and the base stay one database.
-- Flat timing misses with the top's causes.
-- ECO revision: the slice's change adds 216 cells against the goal of 180 after three attempts (run records E1 to
-  E4). The top's change sits on T13 as the flow left it and carries its misses.
-- `make signoff` has run end to end from an empty build folder only through the slice's steps (run S11, SIGNOFF
-  PASS); the top, the late changes and the own checks of that run are still to come, and `make` has not run end to
-  end. The branch split now also takes a branch net that clocks up to two registers directly (the cause of the top's
-  clock-pin slew in T13), which no run has used yet.
+- `qru_top` (run T14 as the flow left it): setup (-104.2 ps on 71 endpoints), hold (-39.7 ps at SS, -25.7 ps at
+  FF on 150 endpoints), port skew (77.8 ps), clock-pin slew (98.7 ps on 2 pins) and 110 slew pins. SLVT for repair
+  and the wider branch split took the tree stage's setup from -60.7 to -13.0 ps and the clock-pin slew from 255.7
+  to 98.7 ps (run T13 to T14), but the routed setup miss sits on an 86-load select net of `row_input` whose slew only
+  the routed repair stage repairs. That stage sized T14 from -104.2 to +3.0 ps in its own session and added 197 hold
+  buffers, then its incremental route stopped on DRT-1231 at a pin it had not touched. It now retries as the ECO's
+  route does; the retry has not run.
+- Flat timing misses with the top's causes (run T14).
+- The top's late change was last run on T13 (run TE1, SIGNOFF FAIL on the base's misses and a frozen exception
+  pattern since corrected); it has not been rerun on T14, so the top's ECO revision and its hand-off views do not
+  match the current base.
+- `make signoff` has run in pieces from an empty build folder in this build (the slice's steps, the top's flow and
+  repair, the slice's late change and the own checks), not as one run, and `make` has not run end to end.
 
 ## Tools
 
@@ -112,7 +119,7 @@ The project needs these tools, as installed on the build machine:
 | `make handoff-copy` | the hand-off folders from results already built |
 | `make eco ECO_LEVEL=qru_slice` (or `qru_top`) | the late change of that level on its routed base: patched synthesis, cone copy with proven reuse, incremental route, split of slow loads, views, slack report |
 | `make eco-scan-flush ECO_LEVEL=...` | the scan flush on that level's ECO netlist |
-| `scripts/routed_repair.sh LEVEL [ECO_CONFIG]` | the repair stage on a routed database: port registers, slew, hold, then a split round on the sign-off parasitics (run by `make signoff` when a timing pass finds a hold, slew, capacitance or port-skew miss) |
+| `scripts/routed_repair.sh LEVEL [ECO_CONFIG]` | the repair stage on a routed database: port registers, slew, setup sizing (top), hold, then a split round on the sign-off parasitics (run by `make signoff` when a timing pass finds a setup, hold, slew, capacitance or port-skew miss) |
 | `make eco-bench`, `make eco-verify` | the ECO revision's bench, coverage and mutants on the patched RTL |
 | `make picture ODB=... PNG=...` | a layout picture of a database |
 

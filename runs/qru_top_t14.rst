@@ -90,9 +90,9 @@ the same (up to three runs); that retry has not run yet.
 Sign-off of the flow's database
 -------------------------------
 
-The run's chain went on to the views and ``signoff run signoff/qru_top.toml --record`` without noticing that the
-repair had stopped, so the recorded sign-off is that of T14 as the flow left it, with S12's views (32 minutes, DRC
-included)::
+The views and ``signoff run signoff/qru_top.toml --record`` followed the failed repair stage, as the steps of
+``scripts/signoff.sh`` go on after a failed one, so the recorded sign-off is that of T14 as the flow left it, with
+S12's views (32 minutes, DRC included, at commit a1a7b68)::
 
     OPEN  electrical   slew/func/SS: 110 pins over; worst u_row_output.u_clock_gate.u_icg/ENA 0.4587 ns (at most 0.32)
     OPEN  slack        setup/func/SS: -0.10416 ns, u_row_scheduler.inject_request to u_row_input.west_data[114];

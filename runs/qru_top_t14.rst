@@ -143,7 +143,7 @@ routing and which only the routed repair stage's slew session repairs in the top
 are what the routed repair stage is for, and it did not finish.
 
 The project's own checks on T14's flow database with S12: scan flush (4 and 21 chains), SLVT share (0.42% and
-1.21%) and tap check pass; flat timing misses with the top's own paths (setup -104.2 ps, hold -50.3 ps at SS and
--23.3 ps at FF).
+1.21%), tap check (2,154 n-wells), IR split (2.05% VDD, 1.93% VSS) and idle power (4.62% of full load) pass; flat
+timing misses with the top's own paths (setup -104.2 ps, hold -50.3 ps at SS and -23.3 ps at FF).
 
 Next: the repair stage again on T14 with the retry on DRT-1231, and sign-off of its result.

@@ -51,9 +51,9 @@ on T13 (run TE1, SIGNOFF FAIL). Every miss stands in `signoff/pending` with its 
 | `qru_top` DRC, routing and LVS | clean | DRC deck clean, router 0 violations, LVS clean but for the n-well finding listed as a fault of the command | T14 | a1a7b68 |
 | `qru_top` cells at synthesis | 48,000 ceiling (1.5 times the 32,000 cells setting) | 42,130 (38,318 logic cells) | T14 | a1a7b68 |
 | `qru_top` SLVT share | at most 25% | 1.21% | T14 | a1a7b68 |
-| IR split, slice plus top, per rail | at most 3% | 2.11% VDD, 2.00% VSS | S10d, T13 | 8174c9f |
+| IR split, slice plus top, per rail | at most 3% | 2.05% VDD, 1.93% VSS | S12, T14 | a1a7b68 |
 | Flat timing of the hierarchy | met | setup -104.2 ps, hold -50.3 ps (SS) and -23.3 ps (FF) | S12, T14 | a1a7b68 |
-| Idle standard-cell power | at most 15% of full load | 4.62% (2.94 mW idle, 63.6 mW on the workload, SRAMs left out) | S10d, T13 | 8174c9f |
+| Idle standard-cell power | at most 15% of full load | 4.62% (2.93 mW idle, 63.3 mW on the workload, SRAMs left out) | S12, T14 | a1a7b68 |
 | N-well taps in the merged top GDS (own check standing in for LVS wells) | every n-well tapped | pass (2,154 n-wells; TE1's ECO GDS passed at 8174c9f) | T14 | a1a7b68 |
 | Four-state reset | no unknown control output | 4 of 4 runs pass | own check | e9138eb |
 | Scan flush | every chain | 4 slice and 21 top chains pass (lengths 42 to 1,433); TE1's top ECO netlist passed at 8174c9f | S12, T14, E5 | a1a7b68 |

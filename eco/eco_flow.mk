@@ -65,9 +65,8 @@ $(ECO_RESULTS)/5_eco_place.odb: $(ECO_NETLIST) $(ECO_BASE) $(ECO_SCRIPTS)/eco_pl
 	$(ECO_RUN) RUN_SCRIPT=$(ECO_SCRIPTS)/eco_place.tcl RUN_LOG_NAME_STEM=5_eco_place
 
 # 3: detailed route, antennas, fill
-# a stop on DRT-1231 names a pin whose net kept its wires. that net loses them too and the route starts again, up to
-# ECO_ROUTE_ATTEMPTS runs in all, with the names of every stop kept in a file because make would expand their
-# dollar signs. ECO_REROUTE names nets to clear from the first run, and "all" clears every signal wire
+# a stop on DRT-1231 starts the route again with the named pin's net cleared, up to ECO_ROUTE_ATTEMPTS runs in all.
+# ECO_REROUTE names nets to clear from the first run, and "all" clears every signal wire
 ECO_ROUTE_ATTEMPTS ?= 3
 ECO_REROUTE ?=
 ECO_REROUTE_LIST := $(ECO_RESULTS)/eco_reroute.txt
@@ -77,14 +76,8 @@ eco-route: $(ECO_RESULTS)/5_route.odb
 $(ECO_RESULTS)/5_route.odb: $(ECO_RESULTS)/5_eco_place.odb $(ECO_SCRIPTS)/eco_route.tcl
 	rm -f $(ECO_REROUTE_LIST)
 	$(if $(ECO_REROUTE),printf '%s\n' $(ECO_REROUTE) > $(ECO_REROUTE_LIST))
-	attempt=1; stem=5_eco_route; \
-	while ! $(ECO_RUN) RUN_SCRIPT=$(ECO_SCRIPTS)/eco_route.tcl RUN_LOG_NAME_STEM=$$stem \
-	    ECO_REROUTE_LIST=$(abspath $(ECO_REROUTE_LIST)); do \
-	  pins=$$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(ECO_WORK)/logs/$$stem.log); \
-	  if [ -z "$$pins" ] || [ $$attempt -ge $(ECO_ROUTE_ATTEMPTS) ]; then exit 1; fi; \
-	  printf '%s\n' "$$pins" >> $(ECO_REROUTE_LIST); \
-	  attempt=$$((attempt + 1)); stem=5_eco_route_$$attempt; \
-	done
+	scripts/route_retry.sh $(ECO_WORK) 5_eco_route $(abspath $(ECO_REROUTE_LIST)) $(ECO_ROUTE_ATTEMPTS) \
+	  $(ECO_RUN) RUN_SCRIPT=$(ECO_SCRIPTS)/eco_route.tcl
 
 # 4: the flow's own final stage and GDS
 eco-final: $(ECO_RESULTS)/6_final.gds

@@ -23,24 +23,13 @@ session() {
     ROUTED_REPAIR_DESIGN=$4 ROUTED_REPAIR_GUIDES=$5 HOLD_OUTPUT=$PWD/$work/results/$6
 }
 
-# the new buffers' nets, incrementally, and the flow's own finish
-# a stop on DRT-1231 names a pin whose net kept its wires, which then loses them too before the route is run again,
-# as in the ECO's route stage
+# the new buffers' nets, incrementally, run again on a stop at DRT-1231 as in the ECO's route stage, and the flow's
+# own finish
 finish() {
-  local attempt=1
-  local stem=5_repair_route
   local list=$PWD/$work/results/reroute.txt
-  local pins
   rm -f $list
-  until flow run RUN_SCRIPT=$PWD/eco/scripts/eco_route.tcl RUN_LOG_NAME_STEM=$stem ECO_REROUTE_LIST=$list; do
-    pins=$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $work/logs/$stem.log)
-    if [ -z "$pins" ] || [ $attempt -ge 3 ]; then
-      return 1
-    fi
-    printf '%s\n' "$pins" >> $list
-    attempt=$((attempt + 1))
-    stem=5_repair_route_$attempt
-  done
+  scripts/route_retry.sh $work 5_repair_route $list 3 make --no-print-directory -f $FLOW_HOME/Makefile \
+    DESIGN_CONFIG=$PWD/flow/$level/config.mk WORK_HOME=$PWD/$work run RUN_SCRIPT=$PWD/eco/scripts/eco_route.tcl
   flow do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
   for suffix in odb gds v spef sdc def; do
     cp $work/results/6_final.$suffix $base/6_final.$suffix

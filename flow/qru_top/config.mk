@@ -124,6 +124,12 @@ export PORT_SKEW_REPAIR = 1
 export PORT_SKEW_MOVE = 52
 export PORT_SKEW_TARGET = 30
 export PORT_SKEW_REACH = 25
+# in run T14 a register on a 56 um branch net of row_output saw a 99.6 ps edge at SS, a delay buffer of the tree stage
+# held that branch's leaves 56 to 78 ps late, and the reset registers' leaf at the north pins, 200 um from its branch
+# buffer, arrived 77 ps late; the nearest earlier net of the free tree is 154 um from that leaf
+export PORT_SKEW_SLEW = 60
+export PORT_SKEW_BYPASS = 1
+export PORT_SKEW_RETAP_REACH = 160
 # the routed repair's functional session also sizes for setup with the sign-off parasitics, which the slice, meeting
 # setup by 27.8 ps after its flow (run S11), does without
 export ROUTED_SETUP_REPAIR = 1

@@ -779,7 +779,14 @@ Hold misses left after routing are repaired on the routed database with the sign
 (``scripts/routed_repair.sh``). Its first session moves each port register whose clock arrives more than 52 ps from
 the mean to a leaf of the same gate within 25 um whose registers sit within 30 ps of it, which takes the slice's
 read-port registers off the slow branch that three changes to the tree stage left 0.6 ps over the bound (runs S9 to
-S11). One session then repairs slew and capacitance on placement estimates, with repeaters on nets longer than
+S11). In the top the same session also mends three faults of the built tree that run T14 showed after routing. A
+register clocked straight from a branch net, or far from its own leaf's driver, sees a slow edge (row_output's
+final-beat register, 99.6 ps at SS), so it moves to a nearer leaf of its gate, or a copy of its leaf's driver is
+placed beside it. A delay buffer of the trimming pass above a branch whose every register now arrives over 30 ps
+late comes out again (91 of row_output's registers at +55 to +78 ps). A leaf with a late port register whose input
+wire alone costs over 30 ps takes its clock from a net higher in its branch, never past its clock gate, where the
+wire delay scaled by length puts it within 30 ps of the mean (the reset synchronizer's leaf, 200 um from its branch
+buffer and 77 ps late). One session then repairs slew and capacitance on placement estimates, with repeaters on nets longer than
 100 um in the slice because the estimate kept a 110 um reset net under 160 ps where its routed wire gave 268.5 ps. One
 repairs hold in the functional mode and one in shift, each with every other cell locked, and the new nets are guided
 and routed incrementally before the flow's own final stage. In the top, the functional session first resizes cells

@@ -360,6 +360,16 @@ slice's and the top's figures are sign-off's; the ECO runs' are the flow's, exce
      - 0
      - 6,308
      - `T14 <qru_top_t14.rst>`_
+   * - T14R
+     - top
+     - GDS and sign-off after the routed repair stage on T14 (new clock-session rules; full reroute after three stops on DRT-1231; split round not run)
+     - -57.9
+     - -108
+     - +5.1
+     - 0
+     - 0
+     - 6,332
+     - `T14R <qru_top_t14r.rst>`_
    * - TE1
      - top ECO
      - tiny-diagonal change on T13, proven reuse, routed, views, sign-off

@@ -132,7 +132,7 @@ timing report. All are built from the repository and none is committed.
 Sign-off status
 ---------------
 
-``qru_slice`` of the base revision is signed off (SIGNOFF PASS, run S10d). ``qru_top`` is not, so neither is the
+``qru_slice`` of the base revision is signed off (SIGNOFF PASS, runs S11 and S12). ``qru_top`` is not, so neither is the
 block as delivered. The table gives what is not signed off and why; every figure and cause is kept in
 ``signoff/pending`` and the README.
 
@@ -143,21 +143,24 @@ block as delivered. The table gives what is not signed off and why; every figure
    * - Level
      - Not signed off
      - Reason
-   * - ``qru_top``, both revisions
+   * - ``qru_top``, base revision
+     - setup on two row output registers, one clock pin's slew and 80 pins' slew at SS
+     - repeaters placed on placement estimates whose routed wires stay slow; the repair stage's split round, which
+       buffers such loads halfway along their wire, has not run on the top (run T14R)
+   * - ``qru_top``, ECO revision
      - setup, hold, port skew, clock-pin slew and slew at SS
-     - one 120 um branch net of ``row_output``'s clock tree, and the repair stage on the routed database not yet run
-       on the top (run T13)
+     - built on the base of run T13 as its flow left it (run TE1), not yet on run T14R
    * - ``qru_top``, both revisions
      - LVS n-well check
      - a fault of the sign-off command: it reports 1,380 n-wells without a tap at the same coordinates in every
        layout, and the project's tap check finds every n-well tapped
    * - ``qru_slice``, ECO revision
      - added cells against the goal of 180
-     - 216 added for the rounding change (run E4); the function, ports and timing of the revision are signed off
+     - 218 added for the rounding change (run E5); the function, ports and timing of the revision are signed off
        otherwise
    * - flat timing of the hierarchy
-     - setup and hold
-     - the top's own misses
+     - setup
+     - the top's own two row output registers (run T14R); hold is met
 
 The ECO revision of the top is built on the base revision's routed top of run T13 as the flow left it, so its
 hold and slew misses are the base's.

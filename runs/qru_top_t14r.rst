@@ -57,7 +57,17 @@ split round was not run, because its route would not have ended within this buil
 Sign-off
 --------
 
-``signoff run signoff/qru_top.toml --record`` on T14R with S12's views:
+``signoff run signoff/qru_top.toml --record`` on T14R with S12's views printed SIGNOFF FAIL the first time, only
+because the pending rows of hold and port skew had no miss left under them (``nothing fails under the pending row``).
+With the rows updated, the second run (36 minutes, DRC included) printed::
+
+    OPEN  electrical   7 of 13 items passed
+    OPEN  slack        38 of 39 items passed
+    OPEN  clocks       14 of 16 items passed
+    OPEN  lvs          6 of 7 items passed
+    PASS  drc          3 of 3 items passed
+    SIGNOFF OPEN qru_top (not signed off): 25 passed; open: lvs, slack, clocks, electrical
+
 
 .. list-table::
    :header-rows: 1
@@ -82,7 +92,7 @@ Sign-off
      - 110, worst 459 ps
      - 80, worst 470 ps
 
-The remaining setup miss runs from ``row_out_ready`` to ``u_row_output.row_out_data[124]`` and its sister bit.
+The remaining setup miss runs from ``row_out_ready`` to ``u_row_output.row_out_data[124]`` (flat timing finds it and ``row_out_data[127]``).
 The last repeater, ``wire14090``, was placed by the slew session on placement estimates, and its routed wire gives
 319 ps of slew and 106 ps of delay at the far load in the flow's final report::
 
@@ -94,7 +104,10 @@ through a buffer halfway along its wire), as are the 80 slew pins. The last cloc
 second row buffer, is 0.08 ps above 60 ps at TT.
 
 The project's own checks on T14R: scan flush (4 slice and 21 top chains), SLVT share (0.42% and 1.33%) and the tap
-check (2,154 n-wells) pass. Flat timing meets hold (+16.4 ps at SS, +5.1 ps at FF) and misses setup by 36.2 ps on the
+check (2,154 n-wells) pass, as do the IR split (2.05% VDD, 1.93% VSS) and idle power (4.62% of full load, 2.93 mW idle). Flat timing meets hold (+16.4 ps at SS, +5.1 ps at FF) and misses setup by 36.2 ps on the
 same two endpoints.
+
+The top's late change (``make eco ECO_LEVEL=qru_top``) was started on T14R beside the sign-off and was stopped in
+its incremental route, unfinished, so TE1 on T13 stays the top ECO of record.
 
 Next: the split round on T14R, whose route may meet DRT-1231 again and then takes about 76 minutes.

@@ -16,11 +16,7 @@ M5 straps green.
 Figures come from the runs named, at the commit given (the commit of the sign-off run, or of the flow for a flow
 figure). `qru_slice` is signed off: runs S11 (commit d99bea2) and S12 (e9138eb, on a new machine), the slice's steps
 of `make signoff` from an empty build folder, both ended in SIGNOFF PASS with the same figures. The design as a whole
-is not signed off. The last `signoff run` of `qru_top` (run T14, on S12) ended in SIGNOFF OPEN with slack, clocks,
-electrical and the LVS n-well row (a fault of the command) open; it signed off the top as the flow left it, because
-the repair stage on the routed database stopped in its incremental route (DRT-1231). Of the ECO revision,
-`qru_slice_eco` (run E5, on S12) ended in SIGNOFF OPEN on its cell-count goal alone, and `qru_top_eco` was last run
-on T13 (run TE1, SIGNOFF FAIL). Every miss stands in `signoff/pending` with its figure and cause.
+is not signed off. The last `signoff run` of `qru_top` (run T14R, the repair stage on the routed database of run T14, on S12) ended in SIGNOFF OPEN with slack, clocks, electrical and the LVS n-well row (a fault of the command) open. Of the ECO revision, `qru_slice_eco` (run E5, on S12) ended in SIGNOFF OPEN on its cell-count goal alone, and `qru_top_eco` was last run on T13 (run TE1, SIGNOFF FAIL). Every miss stands in `signoff/pending` with its figure and cause.
 
 | Target | Bound | Measured | Run | Commit |
 |---|---|---|---|---|
@@ -41,22 +37,22 @@ on T13 (run TE1, SIGNOFF FAIL). Every miss stands in `signoff/pending` with its 
 | `qru_slice` cells at synthesis | 75,000 ceiling (1.5 times the 50,000 cells setting) | 40,847 (37,577 logic cells) | S12 | e9138eb |
 | `qru_slice` coverage and mutants | 90% lines and branches; 85% and 70% of mutants | 99.2%, 98.3%; 30 of 30, 17 of 20 | S12 | e9138eb |
 | `qru_slice` power on the workload | reported | 27.8 mW | S12 | e9138eb |
-| `qru_top` setup at SS, routed | met | -104.2 ps, 71 endpoints (flow's database, repair stage stopped) | T14 | a1a7b68 |
-| `qru_top` hold, routed | met | -39.7 ps at SS (1 endpoint), -25.7 ps at FF (150) | T14 | a1a7b68 |
-| `qru_top` port registers' clock skew | at most 58.8 ps | 77.8 ps at SS, 5 of 400 over | T14 | a1a7b68 |
-| `qru_top` clock-pin slew | at most 60 ps at TT | 98.7 ps on 2 pins | T14 | a1a7b68 |
-| `qru_top` slew | at most 320 ps | 110 pins over at SS, worst 459 ps | T14 | a1a7b68 |
-| `qru_top` static IR drop, fed at bumps 50 um apart | at most 2.0% | 1.22% VDD, 1.30% VSS | T14 | a1a7b68 |
-| `qru_top` die area | at most 90,434 um2 | 90,433 um2 (405.276 x 223.14 um) | T14 | a1a7b68 |
-| `qru_top` DRC, routing and LVS | clean | DRC deck clean, router 0 violations, LVS clean but for the n-well finding listed as a fault of the command | T14 | a1a7b68 |
+| `qru_top` setup at SS, routed | met | -57.9 ps, 2 endpoints (worst `row_out_ready` to `row_out_data[124]`; flat timing finds it and `row_out_data[127]`) | T14R | 5628d8d |
+| `qru_top` hold, routed, every corner and mode | met | +5.1 ps (FF) | T14R | 5628d8d |
+| `qru_top` port registers' clock skew | at most 58.8 ps at every corner | 34.4 ps at SS, 26.3 ps at TT, 22.4 ps at FF | T14R | 5628d8d |
+| `qru_top` clock-pin slew | at most 60 ps at TT | 60.08 ps on 1 pin | T14R | 5628d8d |
+| `qru_top` slew | at most 320 ps | 80 pins over at SS, worst 470 ps | T14R | 5628d8d |
+| `qru_top` static IR drop, fed at bumps 50 um apart | at most 2.0% | 1.22% VDD, 1.30% VSS | T14R | 5628d8d |
+| `qru_top` die area | at most 90,434 um2 | 90,433 um2 (405.276 x 223.14 um) | T14R | 5628d8d |
+| `qru_top` DRC, routing and LVS | clean | DRC deck clean, router 0 violations, LVS clean but for the n-well finding listed as a fault of the command | T14R | 5628d8d |
 | `qru_top` cells at synthesis | 48,000 ceiling (1.5 times the 32,000 cells setting) | 42,130 (38,318 logic cells) | T14 | a1a7b68 |
-| `qru_top` SLVT share | at most 25% | 1.21% | T14 | a1a7b68 |
-| IR split, slice plus top, per rail | at most 3% | 2.05% VDD, 1.93% VSS | S12, T14 | a1a7b68 |
-| Flat timing of the hierarchy | met | setup -104.2 ps, hold -50.3 ps (SS) and -23.3 ps (FF) | S12, T14 | a1a7b68 |
-| Idle standard-cell power | at most 15% of full load | 4.62% (2.93 mW idle, 63.3 mW on the workload, SRAMs left out) | S12, T14 | a1a7b68 |
-| N-well taps in the merged top GDS (own check standing in for LVS wells) | every n-well tapped | pass (2,154 n-wells; TE1's ECO GDS passed at 8174c9f) | T14 | a1a7b68 |
+| `qru_top` SLVT share | at most 25% | 1.33% | T14R | 5628d8d |
+| IR split, slice plus top, per rail | at most 3% | 2.05% VDD, 1.93% VSS | S12, T14R | 5628d8d |
+| Flat timing of the hierarchy | met | setup -36.2 ps on the top's 2 endpoints; hold met (+16.4 ps at SS, +5.1 ps at FF) | S12, T14R | 5628d8d |
+| Idle standard-cell power | at most 15% of full load | 4.62% (2.93 mW idle, 63.3 mW on the workload, SRAMs left out) | S12, T14R | 5628d8d |
+| N-well taps in the merged top GDS (own check standing in for LVS wells) | every n-well tapped | pass (2,154 n-wells; TE1's ECO GDS passed at 8174c9f) | T14R | 5628d8d |
 | Four-state reset | no unknown control output | 4 of 4 runs pass | own check | e9138eb |
-| Scan flush | every chain | 4 slice and 21 top chains pass (lengths 42 to 1,433); TE1's top ECO netlist passed at 8174c9f | S12, T14, E5 | a1a7b68 |
+| Scan flush | every chain | 4 slice and 21 top chains pass (lengths 42 to 1,433); TE1's top ECO netlist passed at 8174c9f | S12, T14R, E5 | 5628d8d |
 | ECO slice: rounding change, instances moved | at most 1% (471) | 0 | E5 | e9138eb |
 | ECO slice: cells added | about 120 gates (goal at most 180) | 218 (6 registers), 41 swept | E5 | e9138eb |
 | ECO slice: setup kept on the lane's output stage | at least 175 ps at SS | 194.2 ps before the change, 180.0 ps after | S12, E5 | e9138eb |
@@ -73,27 +69,27 @@ freeze named in the plan (section RTL freeze), the testbench and the slice's own
 coverage in CI), constraints of both levels in both modes with one shift clock per clock port at the top, scan
 chains with buffered ports on both levels, `qru_slice` to SIGNOFF PASS (runs S11 and S12, the slice's steps of
 `make signoff` from an empty build folder, S12 on a new machine with the same figures), the top's grid (IR drop and
-the IR split met), the top's DRC, the four-state reset check, the late changes' specification, model, cases and
+the IR split met), the top's hold in every mode and corner and its port-register skew (run T14R), the top's DRC, the four-state reset check, the late changes' specification, model, cases and
 patches, the physical ECO stages with SAT-proven reuse of base nets, the slice's late change on S12 (run E5, no
 instance moved, routed clean, scan flush passing, SIGNOFF OPEN on its cell count alone), and the hand-off views of
 both revisions and both levels as built in earlier runs (`make handoff-copy`). CI (`make ci`) passed from a clean
-clone with an empty HOME at commit e9138eb, in 34 minutes (above its 20-minute aim) with a top flow, a slice ECO and a slice sign-off on the
-same machine beside it (19.4 minutes at 0427aaf with less beside it).
+clone with an empty HOME at commit 5d7a380, in 25.3 minutes (above its 20-minute aim) with a top route on the same
+machine beside it (19.4 minutes at 0427aaf with less beside it).
 
 Open (each in `signoff/pending` with its figure and cause):
-- `qru_top` (run T14 as the flow left it): setup (-104.2 ps on 71 endpoints), hold (-39.7 ps at SS, -25.7 ps at
-  FF on 150 endpoints), port skew (77.8 ps), clock-pin slew (98.7 ps on 2 pins) and 110 slew pins. SLVT for repair
-  and the wider branch split took the tree stage's setup from -60.7 to -13.0 ps and the clock-pin slew from 255.7
-  to 98.7 ps (run T13 to T14), but the routed setup miss sits on an 86-load select net of `row_input` whose slew only
-  the routed repair stage repairs. That stage sized T14 from -104.2 to +3.0 ps in its own session and added 197 hold
-  buffers, then its incremental route stopped on DRT-1231 at a pin it had not touched. It now retries as the ECO's
-  route does; the retry has not run.
-- Flat timing misses with the top's causes (run T14).
+- `qru_top` (run T14R): setup (-57.9 ps on 2 endpoints, `row_out_ready` to `row_out_data[124]` through a repeater
+  whose routed wire gives 319 ps of slew), clock-pin slew (60.08 ps on 1 pin) and 80 slew pins. The repair stage's
+  clock session took the port skew from 77.8 to 34.4 ps and the clock-pin slew from 98.7 to 60.08 ps, and its
+  sessions and a full reroute met hold at every corner (run T14 to T14R). Its split round, which drives loads over
+  the slew limit on the sign-off parasitics through a buffer halfway along their wire, has not run on T14R.
+- Flat timing misses setup on the top's two endpoints (-36.2 ps, run T14R) and meets hold.
 - The top's late change was last run on T13 (run TE1, SIGNOFF FAIL on the base's misses and a frozen exception
-  pattern since corrected); it has not been rerun on T14, so the top's ECO revision and its hand-off views do not
+  pattern since corrected); it has not been signed off on T14R, so the top's ECO revision and its hand-off views do not
   match the current base.
 - `make signoff` has run in pieces from an empty build folder in this build (the slice's steps, the top's flow and
-  repair, the slice's late change and the own checks), not as one run, and `make` has not run end to end.
+  repair, the slice's late change and the own checks), not as one run, and `make` has not run end to end. T14R's
+  full reroute ran beside the stage's third incremental route, from the same placed database, and went through the
+  stage's finish steps by hand.
 
 ## Tools
 

@@ -24,17 +24,20 @@ session() {
 }
 
 # the new buffers' nets, incrementally, run again on a stop at DRT-1231 as in the ECO's route stage, and the flow's
-# own finish. the top's repair of run T14 stopped so on a different scan-in pin in each of its first two runs, each
-# time in the second optimization pass, so after the last such stop every signal net is routed again on its guides
+# own finish. the top's repair of run T14 stopped so on a different scan-in pin in each of its three runs, each time
+# in the second optimization pass, so after the last such stop every signal net is routed again on its guides
 finish() {
   local list=$PWD/$work/results/reroute.txt
   local route="make --no-print-directory -f $FLOW_HOME/Makefile DESIGN_CONFIG=$PWD/flow/$level/config.mk \
     WORK_HOME=$PWD/$work run RUN_SCRIPT=$PWD/eco/scripts/eco_route.tcl"
+  local status=0
   rm -f $list
-  if ! scripts/route_retry.sh $work 5_repair_route $list 3 $route; then
-    grep -q "DRT-1231" $(ls -t $work/logs/5_repair_route*.log | head -1) || exit 1
+  scripts/route_retry.sh $work 5_repair_route $list 3 $route || status=$?
+  if [ $status -eq 3 ]; then
     echo all >> $list
     $route RUN_LOG_NAME_STEM=5_repair_route_all ECO_REROUTE_LIST=$list
+  elif [ $status -ne 0 ]; then
+    exit 1
   fi
   flow do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
   for suffix in odb gds v spef sdc def; do

@@ -30,9 +30,14 @@ finish() {
   local list=$PWD/$work/results/reroute.txt
   local route="make --no-print-directory -f $FLOW_HOME/Makefile DESIGN_CONFIG=$PWD/flow/$level/config.mk \
     WORK_HOME=$PWD/$work run RUN_SCRIPT=$PWD/eco/scripts/eco_route.tcl"
-  local status=0
+  local status=3
   rm -f $list
-  scripts/route_retry.sh $work 5_repair_route $list 3 $route || status=$?
+  # run T14R's three incremental routes at the top all stopped so, so a level's own repair there routes every
+  # signal net again at once. an ECO keeps its incremental route
+  if [ "$level" != qru_top ] || [ "$config" != "$level" ]; then
+    status=0
+    scripts/route_retry.sh $work 5_repair_route $list 3 $route || status=$?
+  fi
   if [ $status -eq 3 ]; then
     echo all >> $list
     $route RUN_LOG_NAME_STEM=5_repair_route_all ECO_REROUTE_LIST=$list
@@ -48,7 +53,8 @@ finish() {
   grep -h "routed_repair:\|port_skew_repair:" $work/logs/5_repair_*.log
 }
 
-if [ "$config" = "$level" ]; then
+# ROUTED_REPAIR_SPLIT_ONLY=1 takes the level's final database as the first round's result and runs the split round alone
+if [ "$config" = "$level" ] && [ "${ROUTED_REPAIR_SPLIT_ONLY:-0}" != 1 ]; then
   for corner in SS FF; do
     test -s $spef/$corner.spef || { echo "routed_repair: $spef/$corner.spef missing, run signoff on $level first"; exit 1; }
   done
@@ -73,8 +79,8 @@ fi
 
 # a second round splits the loads that the repaired database's own sign-off parasitics still put over the slew limit
 split=build/signoff/timing/$config/split
-signoff run signoff/$config.toml --only parasitics,electrical --out $split > /dev/null || true
-found=$(scripts/report_miss.py $split/report.json 'electrical:slew/*')
+signoff run signoff/$config.toml --only parasitics,electrical,clocks --out $split > /dev/null || true
+found=$(scripts/report_miss.py $split/report.json 'electrical:slew/*' 'clocks:slew/*')
 echo "routed_repair: slew before the split round: $found"
 if [ "$found" = miss ]; then
   work=build/${config}_repair_split
@@ -82,6 +88,16 @@ if [ "$found" = miss ]; then
   rm -rf $work
   mkdir -p $work/results
   cp $base/6_final.sdc $work/results/5_eco_place.sdc
-  session 5_repair_split $base/6_final.odb func 2 1 5_eco_place.odb
+  input=$base/6_final.odb
+
+  # the first round's moves load some leaves after it measured them (read_pending of the second row buffer, 60.08 ps
+  # at TT in run T14R), so a level's own round measures its clock pins again. an ECO's clock tree is frozen
+  if [ "$config" = "$level" ]; then
+    flow run RUN_SCRIPT=$PWD/flow/scripts/port_skew_repair.tcl RUN_LOG_NAME_STEM=5_repair_split_clock \
+      HOLD_INPUT=$PWD/$input HOLD_SDC=$PWD/constraints/$level.func.sdc HOLD_SPEF_DIR=$PWD/$spef \
+      HOLD_OUTPUT=$PWD/$work/results/5_repair_clock.odb
+    input=$work/results/5_repair_clock.odb
+  fi
+  session 5_repair_split $input func 2 1 5_eco_place.odb
   finish
 fi

@@ -85,11 +85,15 @@ eco-final: $(ECO_RESULTS)/6_final.gds
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/5_route.odb
 	$(ECO_FLOW) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
-# 5: loads that the ECO's own sign-off parasitics put over the slew limit, split off their nets
+# 5: loads that the ECO's own sign-off parasitics put over the slew limit, split off their nets. ECO_SPLIT=0 leaves
+# it out on a base that still has slew misses of its own, since they would be split with the change and counted in
+# its added cells
+ECO_SPLIT ?= 1
+
 eco-split: $(ECO_RESULTS)/split.done
 
 $(ECO_RESULTS)/split.done: $(ECO_RESULTS)/6_final.gds
-	scripts/routed_repair.sh $(ECO_LEVEL) $(ECO_LEVEL)_eco
+	$(if $(filter 1,$(ECO_SPLIT)),scripts/routed_repair.sh $(ECO_LEVEL) $(ECO_LEVEL)_eco,@echo "eco: stage 5 left out (ECO_SPLIT=$(ECO_SPLIT))")
 	touch $@
 
 # 6: the views, one corner a session

@@ -24,16 +24,20 @@ step slice-repair timing_closure qru_slice
 step slice-views make -s slice-views
 step signoff-qru_slice signoff run signoff/qru_slice.toml
 
+# the slice's late change needs only the routed slice, so it runs beside the top (4 threads beside the top's 8)
+slice_eco() {
+  make -s eco-src && make -s eco ECO_LEVEL=qru_slice && signoff run signoff/qru_slice_eco.toml
+}
+background eco-qru_slice slice_eco
+
 # qru_top on the routed slice
 step top make -s top
 step top-repair timing_closure qru_top
 step top-views make -s top-views
 step signoff-qru_top signoff run signoff/qru_top.toml
 
-# the late changes on both routed bases, each level with its own sign-off, which reads the patched RTL and bench
-step eco-src make -s eco-src
-step eco-qru_slice make -s eco ECO_LEVEL=qru_slice
-step signoff-qru_slice_eco signoff run signoff/qru_slice_eco.toml
+# the top's late change on the routed top, with the slice's ECO revision from the background step
+collect
 step eco-qru_top make -s eco ECO_LEVEL=qru_top
 step signoff-qru_top_eco signoff run signoff/qru_top_eco.toml
 

@@ -132,7 +132,7 @@ timing report. All are built from the repository and none is committed.
 Sign-off status
 ---------------
 
-``qru_slice`` of the base revision is signed off (SIGNOFF PASS, runs S11 and S12). ``qru_top`` is not, so neither is the
+``qru_slice`` of the base revision is signed off (SIGNOFF PASS, runs S11, S12 and S13). ``qru_top`` is not, so neither is the
 block as delivered. The table gives what is not signed off and why; every figure and cause is kept in
 ``signoff/pending`` and the README.
 
@@ -156,7 +156,7 @@ block as delivered. The table gives what is not signed off and why; every figure
        layout, and the project's tap check finds every n-well tapped
    * - ``qru_slice``, ECO revision
      - added cells against the goal of 180
-     - 218 added for the rounding change (run E5); the function, ports and timing of the revision are signed off
+     - 218 added for the rounding change (runs E5 and E6); the function, ports and timing of the revision are signed off
        otherwise
    * - flat timing of the hierarchy
      - setup

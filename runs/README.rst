@@ -370,6 +370,36 @@ slice's and the top's figures are sign-off's; the ECO runs' are the flow's, exce
      - 0
      - 6,332
      - `T14R <qru_top_t14r.rst>`_
+   * - S13
+     - slice
+     - GDS, repair stage and sign-off by one ``make signoff`` from an empty build folder (same figures as S12)
+     - +27.8
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 6,047
+     - `S13, E6 and T15 <signoff_s13.rst>`_
+   * - E6
+     - slice ECO
+     - rounding change on S13 in the same ``make signoff``, beside the top's flow (SIGNOFF OPEN on the cell count)
+     - +27.0
+     - 0
+     - +9.2
+     - \-
+     - 0
+     - 6,067
+     - `S13, E6 and T15 <signoff_s13.rst>`_
+   * - T15
+     - top
+     - detailed route in the same ``make signoff``, stopped at the session's end (as T14 up to there); WNS is the flow's after the tree
+     - -13.0
+     - \-
+     - \-
+     - 0
+     - \-
+     - \-
+     - `S13, E6 and T15 <signoff_s13.rst>`_
    * - TE1
      - top ECO
      - tiny-diagonal change on T13, proven reuse, routed, views, sign-off

@@ -78,3 +78,10 @@ Slack, clocks, electrical and the n-well row are the base's (T13) and stand in `
 open because ``qru_slice_eco`` is OPEN on its cell count. The exception patterns for the two kept previous-word
 bits used ``?`` for their brackets and matched nothing; they are now written with ``*`` and have not been run
 again.
+
+A weakness of the ECO's placement script: where the base's folder has no ``scan_chains.txt``, ``eco_place.tcl``
+traces the base's chains from the scan inputs itself, and that trace follows only scan flops and buffers, so it
+stops on ``scan_in[0]`` to ``scan_in[15]``, which enter the slices' own chains (``FLW-0714 base chain from
+scan_in[0] breaks after 0 flops``, seen on a copy of T14R's results without the file).
+The flow writes the file into every base's results folder, so ``make eco`` on a base built by ``make`` does not take
+that path.

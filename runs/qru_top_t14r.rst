@@ -110,4 +110,5 @@ same two endpoints.
 The top's late change (``make eco ECO_LEVEL=qru_top``) was started on T14R beside the sign-off and was stopped in
 its incremental route, unfinished, so TE1 on T13 stays the top ECO of record.
 
-Next: the split round on T14R, whose route may meet DRT-1231 again and then takes about 76 minutes.
+The split round on T14R was started and cut off by the machine's replacement during its full reroute (run record
+`S13, E6 and T15 <signoff_s13.rst>`_).

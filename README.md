@@ -14,15 +14,16 @@ M5 straps green.
 ## Targets
 
 Figures come from the runs named, at the commit given (the commit of the sign-off run, or of the flow for a flow
-figure). `qru_slice` is signed off: runs S11 (commit d99bea2) and S12 (e9138eb, on a new machine), the slice's steps
-of `make signoff` from an empty build folder, both ended in SIGNOFF PASS with the same figures. The design as a whole
-is not signed off. The last `signoff run` of `qru_top` (run T14R, the repair stage on the routed database of run T14, on S12) ended in SIGNOFF OPEN with slack, clocks, electrical and the LVS n-well row (a fault of the command) open. Of the ECO revision, `qru_slice_eco` (run E5, on S12) ended in SIGNOFF OPEN on its cell-count goal alone, and `qru_top_eco` was last run on T13 (run TE1, SIGNOFF FAIL). Every miss stands in `signoff/pending` with its figure and cause.
+figure). `qru_slice` is signed off: runs S11 (commit d99bea2), S12 (e9138eb) and S13 (4ec7721, the first single run of
+`make signoff`, stopped in the top's detailed route), each from an empty build folder and the last two on new
+machines, all ended in SIGNOFF PASS with the same figures. The design as a whole
+is not signed off. The last `signoff run` of `qru_top` (run T14R, the repair stage on the routed database of run T14, on S12) ended in SIGNOFF OPEN with slack, clocks, electrical and the LVS n-well row (a fault of the command) open. Of the ECO revision, `qru_slice_eco` (runs E5 on S12 and E6 on S13) ended in SIGNOFF OPEN on its cell-count goal alone, and `qru_top_eco` was last run on T13 (run TE1, SIGNOFF FAIL). Every miss stands in `signoff/pending` with its figure and cause.
 
 | Target | Bound | Measured | Run | Commit |
 |---|---|---|---|---|
 | Six-row UPDATE against a full block | at most 28,000 cycles with two lane multipliers | 25,534 cycles | S12 sign-off bench | e9138eb |
 | Back-substitution of 128 columns | at most 4,500 cycles | 4,300 cycles | S12 sign-off bench | e9138eb |
-| `qru_slice` sign-off, rebuilt by the sign-off script's slice steps from an empty build folder | SIGNOFF PASS | SIGNOFF PASS, 29 checks | S12 (S11 at d99bea2 the same) | e9138eb |
+| `qru_slice` sign-off, rebuilt by `make signoff` from an empty build folder | SIGNOFF PASS | SIGNOFF PASS, 29 checks | S13 (S11 at d99bea2 and S12 at e9138eb the same) | 4ec7721 |
 | `qru_slice` setup at SS, routed, 850 MHz | met | +30.7 ps register to register, +27.8 ps to an output | S12 | e9138eb |
 | `qru_slice` hold, routed, every corner and mode | met | +9.4 ps | S12 | e9138eb |
 | `qru_slice` port registers' clock skew | at most 58.8 ps at every corner | 40.1 ps at SS, 37.8 ps at TT, 36.8 ps at FF | S12 | e9138eb |
@@ -56,7 +57,7 @@ is not signed off. The last `signoff run` of `qru_top` (run T14R, the repair sta
 | ECO slice: rounding change, instances moved | at most 1% (471) | 0 | E5 | e9138eb |
 | ECO slice: cells added | about 120 gates (goal at most 180) | 218 (6 registers), 41 swept | E5 | e9138eb |
 | ECO slice: setup kept on the lane's output stage | at least 175 ps at SS | 194.2 ps before the change, 180.0 ps after | S12, E5 | e9138eb |
-| ECO slice: sign-off | SIGNOFF PASS | SIGNOFF OPEN, only the cell-count goal open (setup +27.0 ps, hold +9.2 ps) | E5 | e9138eb |
+| ECO slice: sign-off | SIGNOFF PASS | SIGNOFF OPEN, only the cell-count goal open (setup +27.0 ps, hold +9.2 ps) | E6 (E5 at e9138eb the same) | 4ec7721 |
 | ECO slice: scan flush | every chain | 4 chains pass (1,202 to 1,208 flops) | E5 | e9138eb |
 | ECO top: tiny-diagonal change on T13, instances moved | at most 1% (511) | 0 | TE1 | 8174c9f |
 | ECO top: cells added | about 40 gates and two flops | 28 (4 registers), 8 swept | TE1 | 8174c9f |
@@ -68,13 +69,13 @@ Closed: the specification, the reference model, the RTL of both levels at full s
 freeze named in the plan (section RTL freeze), the testbench and the slice's own bench (all runs pass, mutants and
 coverage in CI), constraints of both levels in both modes with one shift clock per clock port at the top, scan
 chains with buffered ports on both levels, `qru_slice` to SIGNOFF PASS (runs S11 and S12, the slice's steps of
-`make signoff` from an empty build folder, S12 on a new machine with the same figures), the top's grid (IR drop and
+`make signoff` from an empty build folder, S12 and S13 on new machines with the same figures), the top's grid (IR drop and
 the IR split met), the top's hold in every mode and corner and its port-register skew (run T14R), the top's DRC, the four-state reset check, the late changes' specification, model, cases and
 patches, the physical ECO stages with SAT-proven reuse of base nets, the slice's late change on S12 (run E5, no
 instance moved, routed clean, scan flush passing, SIGNOFF OPEN on its cell count alone), and the hand-off views of
 both revisions and both levels as built in earlier runs (`make handoff-copy`). CI (`make ci`) passed from a clean
-clone with an empty HOME at commit 5d7a380, in 25.3 minutes (above its 20-minute aim) with a top route on the same
-machine beside it (19.4 minutes at 0427aaf with less beside it).
+clone with an empty HOME at commit 4ec7721, in 34.7 minutes (above its 20-minute aim) with a top route and the
+slice's late change on the same machine beside it (19.4 minutes at 0427aaf with less beside it).
 
 Open (each in `signoff/pending` with its figure and cause):
 - `qru_top` (run T14R): setup (-57.9 ps on 2 endpoints, `row_out_ready` to `row_out_data[124]` through a repeater
@@ -86,10 +87,11 @@ Open (each in `signoff/pending` with its figure and cause):
 - The top's late change was last run on T13 (run TE1, SIGNOFF FAIL on the base's misses and a frozen exception
   pattern since corrected); it has not been signed off on T14R, so the top's ECO revision and its hand-off views do not
   match the current base.
-- `make signoff` has run in pieces from an empty build folder in this build (the slice's steps, the top's flow and
-  repair, the slice's late change and the own checks), not as one run, and `make` has not run end to end. T14R's
-  full reroute ran beside the stage's third incremental route, from the same placed database, and went through the
-  stage's finish steps by hand.
+- `make signoff` has not run to its end. Its one single run (runs S13, E6 and T15 at 4ec7721, from an empty build
+  folder on a new machine) signed off the slice, ran the slice's late change and reproduced T14 up to the top's
+  detailed route, where it was stopped. The slice's steps took three hours in that run, and the top's flow and repair
+  stage take about five by the times measured on T14 and T14R, more than one working session. T14R's figures come from steps run in pieces, and its full
+  reroute went through the stage's finish steps by hand. `make` has not run end to end.
 
 ## Tools
 

@@ -85,6 +85,24 @@ to 889.2 ps, mean 792.3 ps), 3,545 hold buffers, -13.04 ps after the repair behi
 route with no overflow, and 15,745 violations after the detailed router's first iteration. Its placement is
 ``img/qru_top_t15_placed.png``.
 
+Slew on the seam's select net
+-----------------------------
+
+The worst slew pins of T14R and the split session's 56 buffers are on ``net7549``, which ``place7555`` (BUFx10)
+drives from (61, 110) um to 86 loads spread over x = 11 to 62 um along the horizontal seam. On T15's placed database
+with the flow's placement parasitics (``estimate_parasitics -placement`` and ``report_net`` in a session of its
+own), its worst load sees 214 ps, under the 320 ps limit, so the repair at placement
+left it alone; routed, its loads see 419 to 470 ps (T14, T14R). The placement estimate gives it 18.9 fF of wire::
+
+    probe: place7555/Y net net7549 loads 86
+    probe: worst placement-estimate slew 213.869125 at _45081_/A2
+     Wire capacitance: 18.937-18.937
+     Total capacitance: 51.748-76.668
+
+At placement only 8 pins are over the limit, against 80 at SS after the routed repair. A slew margin for the
+repair at placement (``SLEW_MARGIN``), sized from this ratio of routed to estimated slew, would buffer such nets
+before the tree and route. It has not been run; T15 was left as the committed flow builds it.
+
 CI
 --
 

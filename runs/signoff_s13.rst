@@ -82,7 +82,8 @@ Top
 
 T15 reproduced T14 step for step as far as it went: the same 29 branch nets cut, the same trim of the leaves (767.1
 to 889.2 ps, mean 792.3 ps), 3,545 hold buffers, -13.04 ps after the repair behind the tree, 510,827 um of global
-route with no overflow, and 15,745 violations after the detailed router's first iteration. Its placement is
+route with no overflow, and 15,745 and 2,379 violations after the detailed router's first two iterations, which was as far as it went in
+110 minutes with CI and E6 beside it for the first hour. Its placement is
 ``img/qru_top_t15_placed.png``.
 
 Slew on the seam's select net

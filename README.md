@@ -68,10 +68,10 @@ is not signed off. The last `signoff run` of `qru_top` (run T14R, the repair sta
 Closed: the specification, the reference model, the RTL of both levels at full size with the changes since its
 freeze named in the plan (section RTL freeze), the testbench and the slice's own bench (all runs pass, mutants and
 coverage in CI), constraints of both levels in both modes with one shift clock per clock port at the top, scan
-chains with buffered ports on both levels, `qru_slice` to SIGNOFF PASS (runs S11 and S12, the slice's steps of
+chains with buffered ports on both levels, `qru_slice` to SIGNOFF PASS (runs S11, S12 and S13, the slice's steps of
 `make signoff` from an empty build folder, S12 and S13 on new machines with the same figures), the top's grid (IR drop and
 the IR split met), the top's hold in every mode and corner and its port-register skew (run T14R), the top's DRC, the four-state reset check, the late changes' specification, model, cases and
-patches, the physical ECO stages with SAT-proven reuse of base nets, the slice's late change on S12 (run E5, no
+patches, the physical ECO stages with SAT-proven reuse of base nets, the slice's late change on S12 and S13 (runs E5 and E6, no
 instance moved, routed clean, scan flush passing, SIGNOFF OPEN on its cell count alone), and the hand-off views of
 both revisions and both levels as built in earlier runs (`make handoff-copy`). CI (`make ci`) passed from a clean
 clone with an empty HOME at commit 4ec7721, in 34.7 minutes (above its 20-minute aim) with a top route and the

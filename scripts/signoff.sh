@@ -52,3 +52,4 @@ step ir-split make -s ir-split
 step tap-check make -s tap-check
 
 summary
+signed_off

@@ -84,6 +84,9 @@ export PLACE_DENSITY = 0.50
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT = 100
+# the seam's 86-load select net read 214 ps on placement estimates and 419 to 470 ps routed (runs T14R and T15), so
+# the repair at placement left it for the routed repair; 55% under the 320 ps limit puts such a net at 320 ps routed
+export SLEW_MARGIN = 55
 export SCAN_CHAINS = clk:16:4 pclk:20:1
 export POST_GLOBAL_PLACE_TCL = $(COMMON_DIR)/scan_stitch.tcl
 export PRE_RESIZE_TCL = $(COMMON_DIR)/scan_enable_tree.tcl

@@ -45,14 +45,23 @@ proc split_slow_loads {} {
     set load [sta::sta_to_db_pin [sta::find_pin $name]]
     if {$load eq "NULL" || ![$load isInputSignal]} continue
     set net [$load getNet]
+    # the driver is a cell or an input port
     set driver ""
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
+        set driver [[$iterm getInst] getName]
+        lassign [[$iterm getInst] getLocation] driver_x driver_y
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        set driver [$bterm getName]
+        set box [$bterm getBBox]
+        set driver_x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set driver_y [expr {([$box yMin] + [$box yMax]) / 2}]
       }
     }
     if {$driver eq ""} continue
-    lassign [$driver getLocation] driver_x driver_y
     lassign [[$load getInst] getLocation] load_x load_y
     while {[$block findInst "slew_split_$index"] ne "NULL" || [$block findNet "slew_split_${index}_net"] ne "NULL"} {
       incr index
@@ -65,7 +74,7 @@ proc split_slow_loads {} {
     [$buffer findITerm Y] connect $buffered
     $buffer setLocation [expr {($driver_x + $load_x) / 2}] [expr {($driver_y + $load_y) / 2}]
     $buffer setPlacementStatus PLACED
-    puts "routed_repair: $name split from [$net getName] halfway from [$driver getName]"
+    puts "routed_repair: $name split from [$net getName] halfway from $driver"
   }
 }
 
@@ -76,7 +85,9 @@ if {$::env(ROUTED_REPAIR_DESIGN) == 1} {
   if {[info exists ::env(ROUTED_MAX_WIRE_LENGTH)]} {
     set length_limit [list -max_wire_length $::env(ROUTED_MAX_WIRE_LENGTH)]
   }
-  repair_design -slew_margin 20 -cap_margin 20 {*}$length_limit -verbose
+  # the level's own placement margin, since the estimates read the same wires short here (20% when unset)
+  set slew_margin [expr {[info exists ::env(SLEW_MARGIN)] ? $::env(SLEW_MARGIN) : 20}]
+  repair_design -slew_margin $slew_margin -cap_margin 20 {*}$length_limit -verbose
 } elseif {$::env(ROUTED_REPAIR_DESIGN) == 2} {
   split_slow_loads
 } else {

@@ -90,6 +90,8 @@ export SLEW_MARGIN = 55
 export SCAN_CHAINS = clk:16:4 pclk:20:1
 export POST_GLOBAL_PLACE_TCL = $(COMMON_DIR)/scan_stitch.tcl
 export PRE_RESIZE_TCL = $(COMMON_DIR)/scan_enable_tree.tcl
+# test_mode reached two cells 218 um from its port unbuffered in run T16, since its case analysis hid it too
+export REPAIR_FREE_PORTS = scan_en test_mode
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/place.tcl
 
 # clock tree, with the SDC read again in the hook once latencies exist

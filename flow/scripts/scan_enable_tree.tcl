@@ -1,4 +1,7 @@
-# the scan enable and the test mode are constant under the functional case analysis, which hides their load from
-# repair_design, so they are freed for this step only (test_mode reached two cells 218 um from its port unbuffered in
-# run T16)
-unset_case_analysis [get_ports {scan_en test_mode}]
+# ports held constant by the case analysis hide their load from repair_design, so they are freed for this step only
+# (REPAIR_FREE_PORTS, the scan enable when unset)
+set free_ports scan_en
+if {[info exists ::env(REPAIR_FREE_PORTS)]} {
+  set free_ports $::env(REPAIR_FREE_PORTS)
+}
+unset_case_analysis [get_ports $free_ports]

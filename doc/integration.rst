@@ -144,12 +144,12 @@ block as delivered. The table gives what is not signed off and why; every figure
      - Not signed off
      - Reason
    * - ``qru_top``, base revision
-     - setup on two row output registers, one clock pin's slew and 80 pins' slew at SS
-     - repeaters placed on placement estimates whose routed wires stay slow; the repair stage's split round, which
-       buffers such loads halfway along their wire, has not run on the top (run T14R)
+     - setup on one row output register (-2.7 ps) and 5 pins' slew at SS
+     - two of the slow pins are test_mode loads that its case analysis hid from the placement repair; the fixes and the
+       repair stage's split round have not run on the top (run T16R)
    * - ``qru_top``, ECO revision
      - setup, hold, port skew, clock-pin slew and slew at SS
-     - built on the base of run T13 as its flow left it (run TE1), not yet on run T14R
+     - built on the base of run T13 as its flow left it (run TE1), not yet on run T16R
    * - ``qru_top``, both revisions
      - LVS n-well check
      - a fault of the sign-off command: it reports 1,380 n-wells without a tap at the same coordinates in every
@@ -158,9 +158,6 @@ block as delivered. The table gives what is not signed off and why; every figure
      - added cells against the goal of 180
      - 218 added for the rounding change (runs E5 and E6); the function, ports and timing of the revision are signed off
        otherwise
-   * - flat timing of the hierarchy
-     - setup
-     - the top's own two row output registers (run T14R); hold is met
 
 The ECO revision of the top is built on the base revision's routed top of run T13 as the flow left it, so its
 hold and slew misses are the base's.

@@ -400,6 +400,26 @@ slice's and the top's figures are sign-off's; the ECO runs' are the flow's, exce
      - \-
      - \-
      - `S13, E6 and T15 <signoff_s13.rst>`_
+   * - T16
+     - top
+     - GDS of the flow on S13's views with the placement repair 55% under the slew limit; sign-off timing pass only
+     - -59.8
+     - \-
+     - -8.1
+     - 0
+     - 0
+     - \-
+     - `T16 <qru_top_t16.rst>`_
+   * - T16R
+     - top
+     - GDS and sign-off after the repair stage's first round on T16 (split round not run); SIGNOFF OPEN on setup, 5 slew pins and the LVS n-well row
+     - -2.7
+     - -3
+     - +6.4
+     - 0
+     - 0
+     - 6,648
+     - `T16 <qru_top_t16.rst>`_
    * - TE1
      - top ECO
      - tiny-diagonal change on T13, proven reuse, routed, views, sign-off

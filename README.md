@@ -17,7 +17,7 @@ Figures come from the runs named, at the commit given (the commit of the sign-of
 figure). `qru_slice` is signed off: runs S11 (commit d99bea2), S12 (e9138eb) and S13 (4ec7721, the first single run of
 `make signoff`, stopped in the top's detailed route), each from an empty build folder and the last two on new
 machines, all ended in SIGNOFF PASS with the same figures. The design as a whole
-is not signed off. The last `signoff run` of `qru_top` (run T14R, the repair stage on the routed database of run T14, on S12) ended in SIGNOFF OPEN with slack, clocks, electrical and the LVS n-well row (a fault of the command) open. Of the ECO revision, `qru_slice_eco` (runs E5 on S12 and E6 on S13) ended in SIGNOFF OPEN on its cell-count goal alone, and `qru_top_eco` was last run on T13 (run TE1, SIGNOFF FAIL). Every miss stands in `signoff/pending` with its figure and cause.
+is not signed off. The last `signoff run` of `qru_top` (run T16R at commit 05f341d, the first round of the repair stage on the routed database of run T16, on S13's views) left setup (-2.7 ps on one endpoint), slew (5 pins) and the LVS n-well row (a fault of the command) open; its verdict is in the run record. The idle-power figures below are still T14R's. Of the ECO revision, `qru_slice_eco` (runs E5 on S12 and E6 on S13) ended in SIGNOFF OPEN on its cell-count goal alone, and `qru_top_eco` was last run on T13 (run TE1, SIGNOFF FAIL). Every miss stands in `signoff/pending` with its figure and cause.
 
 | Target | Bound | Measured | Run | Commit |
 |---|---|---|---|---|
@@ -38,22 +38,22 @@ is not signed off. The last `signoff run` of `qru_top` (run T14R, the repair sta
 | `qru_slice` cells at synthesis | 75,000 ceiling (1.5 times the 50,000 cells setting) | 40,847 (37,577 logic cells) | S12 | e9138eb |
 | `qru_slice` coverage and mutants | 90% lines and branches; 85% and 70% of mutants | 99.2%, 98.3%; 30 of 30, 17 of 20 | S12 | e9138eb |
 | `qru_slice` power on the workload | reported | 27.8 mW | S12 | e9138eb |
-| `qru_top` setup at SS, routed | met | -57.9 ps, 2 endpoints (worst `row_out_ready` to `row_out_data[124]`; flat timing finds it and `row_out_data[127]`) | T14R | 5628d8d |
-| `qru_top` hold, routed, every corner and mode | met | +5.1 ps (FF) | T14R | 5628d8d |
-| `qru_top` port registers' clock skew | at most 58.8 ps at every corner | 34.4 ps at SS, 26.3 ps at TT, 22.4 ps at FF | T14R | 5628d8d |
-| `qru_top` clock-pin slew | at most 60 ps at TT | 60.08 ps on 1 pin | T14R | 5628d8d |
-| `qru_top` slew | at most 320 ps | 80 pins over at SS, worst 470 ps | T14R | 5628d8d |
-| `qru_top` static IR drop, fed at bumps 50 um apart | at most 2.0% | 1.22% VDD, 1.30% VSS | T14R | 5628d8d |
-| `qru_top` die area | at most 90,434 um2 | 90,433 um2 (405.276 x 223.14 um) | T14R | 5628d8d |
-| `qru_top` DRC, routing and LVS | clean | DRC deck clean, router 0 violations, LVS clean but for the n-well finding listed as a fault of the command | T14R | 5628d8d |
+| `qru_top` setup at SS, routed | met | -2.7 ps, 1 endpoint (`row_out_ready` to `row_out_data[127]`) | T16R | 05f341d |
+| `qru_top` hold, routed, every corner and mode | met | +6.4 ps (FF) | T16R | 05f341d |
+| `qru_top` port registers' clock skew | at most 58.8 ps at every corner | 52.6 ps at SS, 57.9 ps at TT, 57.8 ps at FF | T16R | 05f341d |
+| `qru_top` clock-pin slew | at most 60 ps at TT | 51.8 ps | T16R | 05f341d |
+| `qru_top` slew | at most 320 ps | 5 pins over at SS, worst 418 ps (two `test_mode` loads) | T16R | 05f341d |
+| `qru_top` static IR drop, fed at bumps 50 um apart | at most 2.0% | 1.22% VDD, 1.40% VSS | T16R | 05f341d |
+| `qru_top` die area | at most 90,434 um2 | 90,433 um2 (405.276 x 223.14 um) | T16R | 05f341d |
+| `qru_top` DRC, routing and LVS | clean | DRC deck clean, router 0 violations, LVS clean but for the n-well finding listed as a fault of the command | T16R | 05f341d |
 | `qru_top` cells at synthesis | 48,000 ceiling (1.5 times the 32,000 cells setting) | 42,130 (38,318 logic cells) | T14 | a1a7b68 |
-| `qru_top` SLVT share | at most 25% | 1.33% | T14R | 5628d8d |
-| IR split, slice plus top, per rail | at most 3% | 2.05% VDD, 1.93% VSS | S12, T14R | 5628d8d |
-| Flat timing of the hierarchy | met | setup -36.2 ps on the top's 2 endpoints; hold met (+16.4 ps at SS, +5.1 ps at FF) | S12, T14R | 5628d8d |
+| `qru_top` SLVT share | at most 25% | 1.21% | T16R | 05f341d |
+| IR split, slice plus top, per rail | at most 3% | 2.05% VDD, 2.02% VSS | S13, T16R | 05f341d |
+| Flat timing of the hierarchy | met | met: setup +20.4 ps, hold +17.2 ps at SS and +6.4 ps at FF, both modes | S13, T16R | 05f341d |
 | Idle standard-cell power | at most 15% of full load | 4.62% (2.93 mW idle, 63.3 mW on the workload, SRAMs left out) | S12, T14R | 5628d8d |
-| N-well taps in the merged top GDS (own check standing in for LVS wells) | every n-well tapped | pass (2,154 n-wells; TE1's ECO GDS passed at 8174c9f) | T14R | 5628d8d |
+| N-well taps in the merged top GDS (own check standing in for LVS wells) | every n-well tapped | pass (2,154 n-wells; TE1's ECO GDS passed at 8174c9f) | T16R | 05f341d |
 | Four-state reset | no unknown control output | 4 of 4 runs pass | own check | e9138eb |
-| Scan flush | every chain | 4 slice and 21 top chains pass (lengths 42 to 1,433); TE1's top ECO netlist passed at 8174c9f | S12, T14R, E5 | 5628d8d |
+| Scan flush | every chain | 4 slice and 21 top chains pass (lengths 42 to 1,433); TE1's top ECO netlist passed at 8174c9f | S13, T16R | 05f341d |
 | ECO slice: rounding change, instances moved | at most 1% (471) | 0 | E5 | e9138eb |
 | ECO slice: cells added | about 120 gates (goal at most 180) | 218 (6 registers), 41 swept | E5 | e9138eb |
 | ECO slice: setup kept on the lane's output stage | at least 175 ps at SS | 194.2 ps before the change, 180.0 ps after | S12, E5 | e9138eb |
@@ -70,7 +70,7 @@ freeze named in the plan (section RTL freeze), the testbench and the slice's own
 coverage in CI), constraints of both levels in both modes with one shift clock per clock port at the top, scan
 chains with buffered ports on both levels, `qru_slice` to SIGNOFF PASS (runs S11, S12 and S13, the slice's steps of
 `make signoff` from an empty build folder, S12 and S13 on new machines with the same figures), the top's grid (IR drop and
-the IR split met), the top's hold in every mode and corner and its port-register skew (run T14R), the top's DRC, the four-state reset check, the late changes' specification, model, cases and
+the IR split met), the top's hold in every mode and corner, its port-register skew and clock-pin slew, and flat timing of the hierarchy (run T16R), the top's DRC, the four-state reset check, the late changes' specification, model, cases and
 patches, the physical ECO stages with SAT-proven reuse of base nets, the slice's late change on S12 and S13 (runs E5 and E6, no
 instance moved, routed clean, scan flush passing, SIGNOFF OPEN on its cell count alone), and the hand-off views of
 both revisions and both levels as built in earlier runs (`make handoff-copy`). CI (`make ci`) passed from a clean
@@ -78,20 +78,20 @@ clone with an empty HOME at commit 4ec7721, in 34.7 minutes (above its 20-minute
 slice's late change on the same machine beside it (19.4 minutes at 0427aaf with less beside it).
 
 Open (each in `signoff/pending` with its figure and cause):
-- `qru_top` (run T14R): setup (-57.9 ps on 2 endpoints, `row_out_ready` to `row_out_data[124]` through a repeater
-  whose routed wire gives 319 ps of slew), clock-pin slew (60.08 ps on 1 pin) and 80 slew pins. The repair stage's
-  clock session took the port skew from 77.8 to 34.4 ps and the clock-pin slew from 98.7 to 60.08 ps, and its
-  sessions and a full reroute met hold at every corner (run T14 to T14R). Its split round, which drives loads over
-  the slew limit on the sign-off parasitics through a buffer halfway along their wire, has not run on T14R.
-- Flat timing misses setup on the top's two endpoints (-36.2 ps, run T14R) and meets hold.
+- `qru_top` (run T16R): setup (-2.7 ps on one endpoint, `row_out_ready` to `row_out_data[127]`) and 5 slew pins
+  at SS, two of them `test_mode` loads 218 um from their port. A placement repair 55% under the slew limit took the
+  top from T14R's -57.9 ps, 80 slew pins and 60.08 ps clock-pin slew to these figures and met port skew and hold at
+  every corner. The fixes for the slew pins (`REPAIR_FREE_PORTS` at placement, port drivers in the repair stage's
+  split round) are committed and have not run in a full build, and the split round itself was not run on T16R.
 - The top's late change was last run on T13 (run TE1, SIGNOFF FAIL on the base's misses and a frozen exception
-  pattern since corrected); it has not been signed off on T14R, so the top's ECO revision and its hand-off views do not
+  pattern since corrected); it has not been run on T16R, so the top's ECO revision and its hand-off views do not
   match the current base.
 - `make signoff` has not run to its end. Its one single run (runs S13, E6 and T15 at 4ec7721, from an empty build
   folder on a new machine) signed off the slice, ran the slice's late change and reproduced T14 up to the top's
   detailed route, where it was stopped. The slice's steps took three hours in that run, and the top's flow and repair
-  stage take about five by the times measured on T14 and T14R, more than one working session. T14R's figures come from steps run in pieces, and its full
-  reroute went through the stage's finish steps by hand. `make` has not run end to end.
+  stage take about five by the times measured on T14 and T14R, more than one working session. T16R's figures come from the
+  top's steps run by hand in the script's order from T15's global placement, with the split round left out. `make` has
+  not run end to end.
 
 ## Tools
 
@@ -111,7 +111,7 @@ The project needs these tools, as installed on the build machine:
 |---|---|
 | `make ci` | the test command: lock, design, bench, coverage and mutants of both levels, `qru_slice` through placement with its placed checks, early sign-off of both levels, the top's synthesis |
 | `make` | both levels of both revisions to GDS and their hand-off views in `build/handoff/base` and `build/handoff/eco` (GDS, netlist, SPEF, SDC of each mode, LEF, Liberty for each corner, final timing report) |
-| `make signoff` | every level from RTL to GDS, `signoff run` on each, and the project's own checks |
+| `make signoff` | every level from RTL to GDS, `signoff run` on each, and the project's own checks; it lists each level's verdict line and fails unless every level printed SIGNOFF PASS and every step passed |
 | `make model` | cycle model, model self-checks and the bench cases in `tests/cases/` |
 | `make reset-check`, `make scan-flush`, `make flat-timing`, `make slvt-share`, `make idle-power`, `make ir-split`, `make tap-check` | the project's own checks; each has a `-fault` target that must see it fail |
 | `make handoff-copy` | the hand-off folders from results already built |

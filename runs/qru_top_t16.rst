@@ -4,7 +4,7 @@ qru_top run T16: the placement repair 55% under the slew limit
 Run T16 is the top's flow at commit 05f341d on run S13's slice views, started from T15's global placement (the
 placement and everything before it do not read the new setting), on 8 threads. The one change is ``SLEW_MARGIN = 55``
 for the repair at placement. The seam's 86-load select net read 214 ps on placement estimates and 419 to 470 ps
-routed in T14R and T15, so the repair at placement left it for the routed repair, and the routed repair's slew
+routed in T14 and T14R, so the repair at placement left it for the routed repair, and the routed repair's slew
 session, working on the same estimates, placed repeaters whose routed wires then missed setup and slew. With routed
 slew about 2.2 times the estimate on that net, an estimate of 144 ps (55% under the 320 ps limit) brings it to the
 limit routed.

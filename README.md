@@ -17,7 +17,7 @@ Figures come from the runs named, at the commit given (the commit of the sign-of
 figure). `qru_slice` is signed off: runs S11 (commit d99bea2), S12 (e9138eb) and S13 (4ec7721, the first single run of
 `make signoff`, stopped in the top's detailed route), each from an empty build folder and the last two on new
 machines, all ended in SIGNOFF PASS with the same figures. The design as a whole
-is not signed off. The last `signoff run` of `qru_top` (run T16R at commit 05f341d, the first round of the repair stage on the routed database of run T16, on S13's views) left setup (-2.7 ps on one endpoint), slew (5 pins) and the LVS n-well row (a fault of the command) open; its verdict is in the run record. The idle-power figures below are still T14R's. Of the ECO revision, `qru_slice_eco` (runs E5 on S12 and E6 on S13) ended in SIGNOFF OPEN on its cell-count goal alone, and `qru_top_eco` was last run on T13 (run TE1, SIGNOFF FAIL). Every miss stands in `signoff/pending` with its figure and cause.
+is not signed off. The last `signoff run` of `qru_top` (run T16R at commit 05f341d, the first round of the repair stage on the routed database of run T16, on S13's views) ended in SIGNOFF OPEN with setup (-2.7 ps on one endpoint), slew (5 pins) and the LVS n-well row (a fault of the command) open. The idle-power figures below are still T14R's. Of the ECO revision, `qru_slice_eco` (runs E5 on S12 and E6 on S13) ended in SIGNOFF OPEN on its cell-count goal alone, and `qru_top_eco` was last run on T13 (run TE1, SIGNOFF FAIL). Every miss stands in `signoff/pending` with its figure and cause.
 
 | Target | Bound | Measured | Run | Commit |
 |---|---|---|---|---|

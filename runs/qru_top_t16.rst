@@ -194,7 +194,9 @@ the top's sign-off misses by 2.7 ps, because the top's sign-off times the port f
 registers and flat timing from the launching clock itself. Hold is met by 17.2 ps at SS and 6.4 ps at FF, in both
 modes.
 
-The idle-power check was still running when this record was written and is not reported here.
+The idle-power check passes::
+
+    idle-power: pass idle standard-cell power is 4.56% of full load (at most 15%)
 
 What did not run
 ----------------

@@ -17,7 +17,7 @@ Figures come from the runs named, at the commit given (the commit of the sign-of
 figure). `qru_slice` is signed off: runs S11 (commit d99bea2), S12 (e9138eb) and S13 (4ec7721, the first single run of
 `make signoff`, stopped in the top's detailed route), each from an empty build folder and the last two on new
 machines, all ended in SIGNOFF PASS with the same figures. The design as a whole
-is not signed off. The last `signoff run` of `qru_top` (run T16R at commit 05f341d, the first round of the repair stage on the routed database of run T16, on S13's views) ended in SIGNOFF OPEN with setup (-2.7 ps on one endpoint), slew (5 pins) and the LVS n-well row (a fault of the command) open. The idle-power figures below are still T14R's. Of the ECO revision, `qru_slice_eco` (runs E5 on S12 and E6 on S13) ended in SIGNOFF OPEN on its cell-count goal alone, and `qru_top_eco` was last run on T13 (run TE1, SIGNOFF FAIL). Every miss stands in `signoff/pending` with its figure and cause.
+is not signed off. The last `signoff run` of `qru_top` (run T16R at commit 05f341d, the first round of the repair stage on the routed database of run T16, on S13's views) ended in SIGNOFF OPEN with setup (-2.7 ps on one endpoint), slew (5 pins) and the LVS n-well row (a fault of the command) open. Of the ECO revision, `qru_slice_eco` (runs E5 on S12 and E6 on S13) ended in SIGNOFF OPEN on its cell-count goal alone, and `qru_top_eco` was last run on T13 (run TE1, SIGNOFF FAIL). Every miss stands in `signoff/pending` with its figure and cause.
 
 | Target | Bound | Measured | Run | Commit |
 |---|---|---|---|---|
@@ -50,7 +50,7 @@ is not signed off. The last `signoff run` of `qru_top` (run T16R at commit 05f34
 | `qru_top` SLVT share | at most 25% | 1.21% | T16R | 05f341d |
 | IR split, slice plus top, per rail | at most 3% | 2.05% VDD, 2.02% VSS | S13, T16R | 05f341d |
 | Flat timing of the hierarchy | met | met: setup +20.4 ps, hold +17.2 ps at SS and +6.4 ps at FF, both modes | S13, T16R | 05f341d |
-| Idle standard-cell power | at most 15% of full load | 4.62% (2.93 mW idle, 63.3 mW on the workload, SRAMs left out) | S12, T14R | 5628d8d |
+| Idle standard-cell power | at most 15% of full load | 4.56% (2.89 mW idle, 63.4 mW on the workload, SRAMs left out) | S13, T16R | 05f341d |
 | N-well taps in the merged top GDS (own check standing in for LVS wells) | every n-well tapped | pass (2,154 n-wells; TE1's ECO GDS passed at 8174c9f) | T16R | 05f341d |
 | Four-state reset | no unknown control output | 4 of 4 runs pass | own check | e9138eb |
 | Scan flush | every chain | 4 slice and 21 top chains pass (lengths 42 to 1,433); TE1's top ECO netlist passed at 8174c9f | S13, T16R | 05f341d |
@@ -74,8 +74,8 @@ the IR split met), the top's hold in every mode and corner, its port-register sk
 patches, the physical ECO stages with SAT-proven reuse of base nets, the slice's late change on S12 and S13 (runs E5 and E6, no
 instance moved, routed clean, scan flush passing, SIGNOFF OPEN on its cell count alone), and the hand-off views of
 both revisions and both levels as built in earlier runs (`make handoff-copy`). CI (`make ci`) passed from a clean
-clone with an empty HOME at commit 4ec7721, in 34.7 minutes (above its 20-minute aim) with a top route and the
-slice's late change on the same machine beside it (19.4 minutes at 0427aaf with less beside it).
+clone with an empty HOME at commit 81dd065, in about 24 minutes (above its 20-minute aim) with the top's own checks
+running beside it (19.4 minutes at 0427aaf with less beside it).
 
 Open (each in `signoff/pending` with its figure and cause):
 - `qru_top` (run T16R): setup (-2.7 ps on one endpoint, `row_out_ready` to `row_out_data[127]`) and 5 slew pins

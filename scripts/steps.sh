@@ -7,6 +7,7 @@ step_names=""
 step() {
   local name=$1
   local status
+  local start=$SECONDS
   shift
   mkdir -p build/steps
   step_names="$step_names $name"
@@ -15,11 +16,11 @@ step() {
   status=${PIPESTATUS[0]}
   if [ "$status" -eq 0 ]; then
     passed=$((passed + 1))
-    echo "$run_name: $name passed"
+    echo "$run_name: $name passed in $((SECONDS - start)) s"
   else
     failed=$((failed + 1))
     failures="$failures $name"
-    echo "$run_name: $name FAILED"
+    echo "$run_name: $name FAILED in $((SECONDS - start)) s"
   fi
 }
 
@@ -58,7 +59,8 @@ background() {
   mkdir -p build/steps
   step_names="$step_names $name"
   echo "$run_name: $name (background): $*"
-  ( "$@" > build/steps/$name.log 2>&1; echo $? > build/steps/$name.rc ) &
+  ( start=$SECONDS; "$@" > build/steps/$name.log 2>&1; echo $? > build/steps/$name.rc
+    echo $((SECONDS - start)) > build/steps/$name.time ) &
   background_names="${background_names:-} $name"
 }
 
@@ -68,12 +70,12 @@ collect() {
   for name in ${background_names:-}; do
     if [ "$(cat build/steps/$name.rc 2>/dev/null)" = 0 ]; then
       passed=$((passed + 1))
-      echo "$run_name: $name passed"
+      echo "$run_name: $name passed in $(cat build/steps/$name.time) s"
     else
       failed=$((failed + 1))
       failures="$failures $name"
       tail -20 build/steps/$name.log
-      echo "$run_name: $name FAILED"
+      echo "$run_name: $name FAILED in $(cat build/steps/$name.time 2>/dev/null) s"
     fi
   done
   background_names=""

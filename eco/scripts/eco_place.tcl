@@ -1,5 +1,6 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source [file join [file dirname [info script]] ../../flow/scripts/net_ends.tcl]
 read_db $::env(ECO_BASE)
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -36,24 +37,6 @@ proc signal_iterms {inst direction} {
     }
   }
   return $found
-}
-
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return ""
-}
-
-proc input_port {net} {
-  foreach bterm [$net getBTerms] {
-    if {[$bterm getIoType] eq "INPUT"} {
-      return $bterm
-    }
-  }
-  return ""
 }
 
 # cones are compared by simulation, with the same random word on every register output and input port of both
@@ -1284,7 +1267,7 @@ set length_limit {}
 if {[info exists ::env(ROUTED_MAX_WIRE_LENGTH)]} {
   set length_limit [list -max_wire_length $::env(ROUTED_MAX_WIRE_LENGTH)]
 }
-repair_design -slew_margin 20 -cap_margin 20 {*}$length_limit -verbose
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin 20 {*}$length_limit -verbose
 foreach object $held {
   $object setDoNotTouch 0
 }

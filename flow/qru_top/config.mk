@@ -136,9 +136,10 @@ export PORT_SKEW_SLEW = 60
 export PORT_SKEW_BYPASS = 1
 export PORT_SKEW_RETAP_REACH = 160
 # the routed repair's functional session also sizes for setup with the sign-off parasitics, which the slice, meeting
-# setup by 27.8 ps after its flow (run S11), does without
+# setup by 27.8 ps after its flow (run S11), does without. the reroute after it took the row output's worst endpoint
+# from +22.1 to -2.7 ps in run T16R, so the sizing aims 25 ps past the 20 ps it kept there
 export ROUTED_SETUP_REPAIR = 1
-export ROUTED_SETUP_MARGIN = 20
+export ROUTED_SETUP_MARGIN = 45
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export MIN_CLK_ROUTING_LAYER = M4

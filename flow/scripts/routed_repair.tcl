@@ -2,6 +2,7 @@
 # parasitics of both corners, on the routed database
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source [file join [file dirname [info script]] net_ends.tcl]
 read_db $::env(HOLD_INPUT)
 set block [ord::get_db_block]
 remove_fillers
@@ -47,19 +48,16 @@ proc split_slow_loads {} {
     set net [$load getNet]
     # the driver is a cell or an input port
     set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [[$iterm getInst] getName]
-        lassign [[$iterm getInst] getLocation] driver_x driver_y
-      }
-    }
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "INPUT"} {
-        set driver [$bterm getName]
-        set box [$bterm getBBox]
-        set driver_x [expr {([$box xMin] + [$box xMax]) / 2}]
-        set driver_y [expr {([$box yMin] + [$box yMax]) / 2}]
-      }
+    set iterm [net_driver $net]
+    set bterm [input_port $net]
+    if {$iterm ne ""} {
+      set driver [[$iterm getInst] getName]
+      lassign [[$iterm getInst] getLocation] driver_x driver_y
+    } elseif {$bterm ne ""} {
+      set driver [$bterm getName]
+      set box [$bterm getBBox]
+      set driver_x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set driver_y [expr {([$box yMin] + [$box yMax]) / 2}]
     }
     if {$driver eq ""} continue
     lassign [[$load getInst] getLocation] load_x load_y

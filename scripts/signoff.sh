@@ -18,38 +18,44 @@ timing_closure() {
   fi
 }
 
-# qru_slice to GDS, its repair on the routed database, its views, and its own sign-off
+# the four-state check needs only the RTL
+background reset-check make -s reset-check
+
+# qru_slice to GDS, its repair on the routed database and its views
 step slice make -s slice
 step slice-repair timing_closure qru_slice
 step slice-views make -s slice-views
-step signoff-qru_slice signoff run signoff/qru_slice.toml
 
-# the slice's late change needs only the routed slice, so it runs beside the top (4 threads beside the top's 8)
+# the slice's sign-off, floorplan check and late change need only the routed slice, so they run beside the top's
+# flow, on 4 cores each beside its 8
 slice_eco() {
-  make -s eco-src && make -s eco ECO_LEVEL=qru_slice && signoff run signoff/qru_slice_eco.toml
+  make -s eco-src && make -s eco ECO_LEVEL=qru_slice && signoff run signoff/qru_slice_eco.toml -j 4
 }
+background signoff-qru_slice signoff run signoff/qru_slice.toml -j 4
+background floorplan-qru_slice make -s check-floorplan CHECK_ODB=build/qru_slice/results/6_final.odb
 background eco-qru_slice slice_eco
 
 # qru_top on the routed slice
 step top make -s top
 step top-repair timing_closure qru_top
 step top-views make -s top-views
-step signoff-qru_top signoff run signoff/qru_top.toml
 
-# the top's late change on the routed top, with the slice's ECO revision from the background step
-collect
+# the top's sign-off, which reads the slice's report, and the checks on its final database run beside its late
+# change, the checks one after another
+await signoff-qru_slice
+background signoff-qru_top signoff run signoff/qru_top.toml -j 4
+background_after signoff-qru_top ir-split make -s ir-split
+background scan-flush make -s scan-flush
+background_after scan-flush flat-timing make -s flat-timing
+background_after flat-timing slvt-share make -s slvt-share
+background_after slvt-share idle-power make -s idle-power
+background_after idle-power tap-check make -s tap-check
+
+# the top's late change, with the slice's ECO revision
+await eco-qru_slice
 step eco-qru_top make -s eco ECO_LEVEL=qru_top
 step signoff-qru_top_eco signoff run signoff/qru_top_eco.toml
-
-# the project's own checks
-step floorplan-qru_slice make -s check-floorplan CHECK_ODB=build/qru_slice/results/6_final.odb
-step reset-check make -s reset-check
-step scan-flush make -s scan-flush
-step flat-timing make -s flat-timing
-step slvt-share make -s slvt-share
-step idle-power make -s idle-power
-step ir-split make -s ir-split
-step tap-check make -s tap-check
+collect
 
 summary
 signed_off

@@ -52,31 +52,67 @@ signed_off() {
   return 1
 }
 
-# a step in the background, its output in build/steps/NAME.log; collect waits for all of them and counts them
+# a step in the background, its output in build/steps/NAME.log; await waits for one and counts it, collect for
+# the rest
 background() {
   local name=$1
   shift
+  background_after "" "$name" "$@"
+}
+
+# a background step that starts once every step named in its first argument has ended, whatever their results
+background_after() {
+  local priors=$1
+  local name=$2
+  shift 2
   mkdir -p build/steps
+  rm -f build/steps/$name.rc build/steps/$name.time
   step_names="$step_names $name"
-  echo "$run_name: $name (background): $*"
-  ( start=$SECONDS; "$@" > build/steps/$name.log 2>&1; echo $? > build/steps/$name.rc
-    echo $((SECONDS - start)) > build/steps/$name.time ) &
+  echo "$run_name: $name (background${priors:+ after $priors}): $*"
+  (
+    for prior in $priors; do
+      while [ ! -e build/steps/$prior.rc ]; do sleep 20; done
+    done
+    start=$SECONDS
+    "$@" > build/steps/$name.log 2>&1
+    status=$?
+    echo $((SECONDS - start)) > build/steps/$name.time
+    echo $status > build/steps/$name.rc.part
+    mv build/steps/$name.rc.part build/steps/$name.rc
+  ) &
   background_names="${background_names:-} $name"
+}
+
+count_background() {
+  local name=$1
+  if [ "$(cat build/steps/$name.rc 2>/dev/null)" = 0 ]; then
+    passed=$((passed + 1))
+    echo "$run_name: $name passed in $(cat build/steps/$name.time) s"
+  else
+    failed=$((failed + 1))
+    failures="$failures $name"
+    tail -20 build/steps/$name.log
+    echo "$run_name: $name FAILED in $(cat build/steps/$name.time 2>/dev/null) s"
+  fi
+}
+
+await() {
+  local name=$1
+  local rest=""
+  local other
+  while [ ! -e build/steps/$name.rc ]; do sleep 20; done
+  count_background $name
+  for other in ${background_names:-}; do
+    [ "$other" = "$name" ] || rest="$rest $other"
+  done
+  background_names=$rest
 }
 
 collect() {
   wait
   local name
   for name in ${background_names:-}; do
-    if [ "$(cat build/steps/$name.rc 2>/dev/null)" = 0 ]; then
-      passed=$((passed + 1))
-      echo "$run_name: $name passed in $(cat build/steps/$name.time) s"
-    else
-      failed=$((failed + 1))
-      failures="$failures $name"
-      tail -20 build/steps/$name.log
-      echo "$run_name: $name FAILED in $(cat build/steps/$name.time 2>/dev/null) s"
-    fi
+    count_background $name
   done
   background_names=""
 }

@@ -13,7 +13,9 @@ override export RESULTS_DIR = $(WORK_HOME)/results
 override export LOG_DIR = $(WORK_HOME)/logs
 override export REPORTS_DIR = $(WORK_HOME)/reports
 override export OBJECTS_DIR = $(WORK_HOME)/objects
-export NUM_CORES = 8
+# routing is most of make signoff's time, so the top takes 12 of the 15 cores; the slice's late change and sign-off
+# share them only during its first hour
+export NUM_CORES = 12
 
 # slice views, given on the command line while the slice has none of its own
 SLICE_VIEWS ?= $(PROJECT_DIR)/build/qru_slice/views

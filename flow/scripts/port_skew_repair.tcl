@@ -103,7 +103,19 @@ proc reaches_input {net {depth 0}} {
   return 0
 }
 
+# registers that a timed path from an input port reaches, as sign-off counts them; the repeater walk alone missed
+# row_input's skid registers, whose data passes a mux (100 ps early at SS in run T17)
+set ::input_registers {}
+foreach path_end [find_timing_paths -from [all_inputs -no_clocks] -to [all_registers -data_pins] -path_delay max \
+  -group_path_count 100000 -endpoint_path_count 1] {
+  dict set ::input_registers [[sta::sta_to_db_pin [$path_end pin]] getInst] 1
+}
+puts "port_skew_repair: [dict size $::input_registers] registers on timed paths from input ports"
+
 proc port_register {inst} {
+  if {[dict exists $::input_registers $inst]} {
+    return 1
+  }
   foreach iterm [$inst getITerms] {
     set name [[$iterm getMTerm] getName]
     if {$name in {Q QN} && [reaches_port [$iterm getNet] out]} {

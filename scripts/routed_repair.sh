@@ -20,8 +20,9 @@ flow() {
 session() {
   flow run RUN_SCRIPT=$PWD/flow/scripts/routed_repair.tcl RUN_LOG_NAME_STEM=$1 HOLD_INPUT=$PWD/$2 \
     HOLD_SDC=$PWD/constraints/$level.$3.sdc HOLD_SPEF_DIR=$PWD/$spef HOLD_ECO_MARGIN=$margin \
-    ROUTED_REPAIR_DESIGN=$4 ROUTED_REPAIR_GUIDES=$5 HOLD_OUTPUT=$PWD/$work/results/$6
+    ROUTED_REPAIR_DESIGN=$4 ROUTED_REPAIR_GUIDES=$5 HOLD_OUTPUT=$PWD/$work/results/$6 ${session_args:-}
 }
+hold_only=${ROUTED_REPAIR_HOLD_ONLY:-0}
 
 # the new buffers' nets, incrementally, run again on a stop at DRT-1231 as in the ECO's route stage, and the flow's
 # own finish. the top's repair of run T14 stopped so on a different scan-in pin in each of its three runs, each time
@@ -34,7 +35,7 @@ finish() {
   rm -f $list
   # run T14R's three incremental routes at the top all stopped so, so a level's own repair there routes every
   # signal net again at once. an ECO keeps its incremental route
-  if [ "$level" != qru_top ] || [ "$config" != "$level" ]; then
+  if [ "$level" != qru_top ] || [ "$config" != "$level" ] || [ "$hold_only" = 1 ]; then
     status=0
     scripts/route_retry.sh $work 5_repair_route $list 3 $route || status=$?
   fi
@@ -52,6 +53,22 @@ finish() {
   cp $work/reports/6_finish.rpt $base/../reports/6_finish.rpt
   grep -h "routed_repair:\|port_skew_repair:" $work/logs/5_repair_*.log
 }
+
+# ROUTED_REPAIR_HOLD_ONLY=1 takes the level's final database and repairs hold alone, in both modes, with the
+# parasitics of a timing pass on it (HOLD_SPEF_DIR); in run T17R the clock moves of the first round were unrouted
+# while its hold session ran, and 15 endpoints missed hold by up to 7.5 ps once routed. its few new buffers are
+# routed incrementally, and every signal net again only after three stops on DRT-1231
+if [ "$hold_only" = 1 ]; then
+  work=build/${config}_repair_hold
+  rm -rf $work
+  mkdir -p $work/results
+  cp $base/6_final.sdc $work/results/5_eco_place.sdc
+  session_args=ROUTED_SETUP_REPAIR=0
+  session 5_repair_hold_func $base/6_final.odb func 0 0 5_repair_hold_func.odb
+  session 5_repair_hold_shift $work/results/5_repair_hold_func.odb shift 0 1 5_eco_place.odb
+  finish
+  exit 0
+fi
 
 # ROUTED_REPAIR_SPLIT_ONLY=1 takes the level's final database as the first round's result and runs the split round alone
 if [ "$config" = "$level" ] && [ "${ROUTED_REPAIR_SPLIT_ONLY:-0}" != 1 ]; then

@@ -14,7 +14,14 @@ timing_closure() {
     'clocks:port_skew/*' 'clocks:slew/*' 'electrical:slew/*' 'electrical:capacitance/*') || return 1
   echo "$run_name: $level setup, hold, slew, capacitance and port skew: $found in the timing pass"
   if [ "$found" = miss ]; then
-    scripts/routed_repair.sh $level
+    scripts/routed_repair.sh $level || return 1
+    repaired=build/signoff/timing/$level/repaired
+    signoff run signoff/$level.toml --only parasitics,slack --out $repaired > /dev/null
+    found=$(scripts/report_miss.py $repaired/report.json 'slack:*hold/*') || return 1
+    echo "$run_name: $level hold: $found after the repair stage"
+    if [ "$found" = miss ]; then
+      HOLD_SPEF_DIR=$repaired/parasitics ROUTED_REPAIR_HOLD_ONLY=1 scripts/routed_repair.sh $level
+    fi
   fi
 }
 

@@ -132,7 +132,7 @@ timing report. All are built from the repository and none is committed.
 Sign-off status
 ---------------
 
-``qru_slice`` of the base revision is signed off (SIGNOFF PASS, runs S11, S12 and S13). ``qru_top`` is not, so neither is the
+``qru_slice`` of the base revision is signed off (SIGNOFF PASS, runs S11 to S14). ``qru_top`` is not, so neither is the
 block as delivered. The table gives what is not signed off and why; every figure and cause is kept in
 ``signoff/pending`` and the README.
 
@@ -143,20 +143,16 @@ block as delivered. The table gives what is not signed off and why; every figure
    * - Level
      - Not signed off
      - Reason
-   * - ``qru_top``, base revision
-     - setup on one row output register (-2.7 ps) and 5 pins' slew at SS
-     - two of the slow pins are test_mode loads that its case analysis hid from the placement repair; the fixes and the
-       repair stage's split round have not run on the top (run T16R)
    * - ``qru_top``, ECO revision
      - setup, hold, port skew, clock-pin slew and slew at SS
-     - built on the base of run T13 as its flow left it (run TE1), not yet on run T16R
+     - built on the base of run T13 as its flow left it (run TE1), not yet signed off on run T17H
    * - ``qru_top``, both revisions
      - LVS n-well check
      - a fault of the sign-off command: it reports 1,380 n-wells without a tap at the same coordinates in every
        layout, and the project's tap check finds every n-well tapped
    * - ``qru_slice``, ECO revision
      - added cells against the goal of 180
-     - 218 added for the rounding change (runs E5 and E6); the function, ports and timing of the revision are signed off
+     - 218 added for the rounding change (runs E5 to E7); the function, ports and timing of the revision are signed off
        otherwise
 
 The ECO revision of the top is built on the base revision's routed top of run T13 as the flow left it, so its

@@ -776,7 +776,8 @@ of their own. Timing is then repaired with the port budgets taken from the built
 top's legalisations after repair search 80 by 40 um for a site. Clock wires are estimated on M5.
 
 Hold misses left after routing are repaired on the routed database with the sign-off parasitics
-(``scripts/routed_repair.sh``). Its first session moves each port register whose clock arrives more than 52 ps from
+(``scripts/routed_repair.sh``). Its first session moves each port register (any register on a timed path from an input port, or
+one that reaches an output port through repeaters) whose clock arrives more than 52 ps from
 the mean to a leaf of the same gate within 25 um whose registers sit within 30 ps of it, which takes the slice's
 read-port registers off the slow branch that three changes to the tree stage left 0.6 ps over the bound (runs S9 to
 S11). In the top the same session also mends three faults of the built tree that run T14 showed after routing. A
@@ -790,9 +791,12 @@ buffer and 77 ps late). One session then repairs slew and capacitance on placeme
 100 um in the slice because the estimate kept a 110 um reset net under 160 ps where its routed wire gave 268.5 ps. One
 repairs hold in the functional mode and one in shift, each with every other cell locked, and the new nets are guided
 and routed incrementally before the flow's own final stage. In the top, the functional session first resizes cells
-for 20 ps of setup margin, without new buffers, pin swaps or clones, so that the sign-off parasitics still describe
+for 45 ps of setup margin (the reroute after it cost run T16R's worst endpoint 25 ps), without new buffers, pin swaps or clones, so that the sign-off parasitics still describe
 every net while it runs. ``make signoff`` runs the stage on a level when a timing pass of the sign-off command
-finds a setup, hold, slew, capacitance or port-skew miss.
+finds a setup, hold, slew, capacitance or port-skew miss. The sessions after the first see moved clock pins without
+their new wires, so a second timing pass follows, and a hold round (hold repair alone in both modes on the final
+database with that pass's parasitics, routed incrementally) runs when it still finds a hold miss, as it did in run
+T17R (15 endpoints, -7.5 ps).
 
 Both levels are synthesized to LVT and RVT cells, and SLVT cells are offered to timing repair only, because ABC maps
 nearly half of a slice's cells to SLVT when it may. The top has offered them since run T14, because run T13, with

@@ -420,6 +420,56 @@ slice's and the top's figures are sign-off's; the ECO runs' are the flow's, exce
      - 0
      - 6,648
      - `T16 <qru_top_t16.rst>`_
+   * - S14
+     - slice
+     - GDS, repair stage and sign-off from an empty build folder on a new machine (same figures as S13)
+     - +27.8
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 6,047
+     - `S14, E7 and T17 <qru_top_t17.rst>`_
+   * - E7
+     - slice ECO
+     - rounding change on S14 beside the top's flow (SIGNOFF OPEN on the cell count, as E6)
+     - +27.0
+     - 0
+     - +9.2
+     - \-
+     - 0
+     - 6,067
+     - `S14, E7 and T17 <qru_top_t17.rst>`_
+   * - T17
+     - top
+     - GDS of the flow on S14's views, 12 threads; sign-off timing pass only
+     - -37.7
+     - \-
+     - -19.5
+     - 0
+     - 0
+     - \-
+     - `S14, E7 and T17 <qru_top_t17.rst>`_
+   * - T17R
+     - top
+     - repair stage's first round with the port-register fix; timing pass only
+     - +17.9
+     - 0
+     - -7.5
+     - 0
+     - 0
+     - \-
+     - `S14, E7 and T17 <qru_top_t17.rst>`_
+   * - T17H
+     - top
+     - hold round on T17R, incremental route, views, sign-off; SIGNOFF OPEN on the LVS n-well row alone
+     - +18.1
+     - 0
+     - +6.4
+     - 0
+     - 0
+     - 6,695
+     - `S14, E7 and T17 <qru_top_t17.rst>`_
    * - TE1
      - top ECO
      - tiny-diagonal change on T13, proven reuse, routed, views, sign-off

@@ -14,16 +14,17 @@ M5 straps green.
 ## Targets
 
 Figures come from the runs named, at the commit given (the commit of the sign-off run, or of the flow for a flow
-figure). `qru_slice` is signed off: runs S11 (commit d99bea2), S12 (e9138eb) and S13 (4ec7721, the first single run of
-`make signoff`, stopped in the top's detailed route), each from an empty build folder and the last two on new
-machines, all ended in SIGNOFF PASS with the same figures. The design as a whole
-is not signed off. The last `signoff run` of `qru_top` (run T16R at commit 05f341d, the first round of the repair stage on the routed database of run T16, on S13's views) ended in SIGNOFF OPEN with setup (-2.7 ps on one endpoint), slew (5 pins) and the LVS n-well row (a fault of the command) open. Of the ECO revision, `qru_slice_eco` (runs E5 on S12 and E6 on S13) ended in SIGNOFF OPEN on its cell-count goal alone, and `qru_top_eco` was last run on T13 (run TE1, SIGNOFF FAIL). Every miss stands in `signoff/pending` with its figure and cause.
+figure). `qru_slice` is signed off: runs S11 (commit d99bea2), S12 (e9138eb), S13 (4ec7721) and S14 (4c619d3), each
+from an empty build folder and the last three on new machines, all ended in SIGNOFF PASS with the same figures. The
+design as a whole is not signed off. The last `signoff run` of `qru_top` (run T17H at commit 6f05abf: the flow on S14's
+views, the repair stage and a hold round on the routed database) ended in SIGNOFF OPEN with 28 checks passed and only
+the LVS n-well row open, which is a fault of the command (the project's own tap check stands in and passes). Of the ECO revision, `qru_slice_eco` (runs E5 on S12 and E6 on S13) ended in SIGNOFF OPEN on its cell-count goal alone, and `qru_top_eco` was last run on T13 (run TE1, SIGNOFF FAIL). Every miss stands in `signoff/pending` with its figure and cause.
 
 | Target | Bound | Measured | Run | Commit |
 |---|---|---|---|---|
 | Six-row UPDATE against a full block | at most 28,000 cycles with two lane multipliers | 25,534 cycles | S12 sign-off bench | e9138eb |
 | Back-substitution of 128 columns | at most 4,500 cycles | 4,300 cycles | S12 sign-off bench | e9138eb |
-| `qru_slice` sign-off, rebuilt by `make signoff` from an empty build folder | SIGNOFF PASS | SIGNOFF PASS, 29 checks | S13 (S11 at d99bea2 and S12 at e9138eb the same) | 4ec7721 |
+| `qru_slice` sign-off, rebuilt from an empty build folder | SIGNOFF PASS | SIGNOFF PASS, 28 checks and the record | S14 (S11 at d99bea2, S12 at e9138eb and S13 at 4ec7721 the same) | 4c619d3 |
 | `qru_slice` setup at SS, routed, 850 MHz | met | +30.7 ps register to register, +27.8 ps to an output | S12 | e9138eb |
 | `qru_slice` hold, routed, every corner and mode | met | +9.4 ps | S12 | e9138eb |
 | `qru_slice` port registers' clock skew | at most 58.8 ps at every corner | 40.1 ps at SS, 37.8 ps at TT, 36.8 ps at FF | S12 | e9138eb |
@@ -38,26 +39,26 @@ is not signed off. The last `signoff run` of `qru_top` (run T16R at commit 05f34
 | `qru_slice` cells at synthesis | 75,000 ceiling (1.5 times the 50,000 cells setting) | 40,847 (37,577 logic cells) | S12 | e9138eb |
 | `qru_slice` coverage and mutants | 90% lines and branches; 85% and 70% of mutants | 99.2%, 98.3%; 30 of 30, 17 of 20 | S12 | e9138eb |
 | `qru_slice` power on the workload | reported | 27.8 mW | S12 | e9138eb |
-| `qru_top` setup at SS, routed | met | -2.7 ps, 1 endpoint (`row_out_ready` to `row_out_data[127]`) | T16R | 05f341d |
-| `qru_top` hold, routed, every corner and mode | met | +6.4 ps (FF) | T16R | 05f341d |
-| `qru_top` port registers' clock skew | at most 58.8 ps at every corner | 52.6 ps at SS, 57.9 ps at TT, 57.8 ps at FF | T16R | 05f341d |
-| `qru_top` clock-pin slew | at most 60 ps at TT | 51.8 ps | T16R | 05f341d |
-| `qru_top` slew | at most 320 ps | 5 pins over at SS, worst 418 ps (two `test_mode` loads) | T16R | 05f341d |
-| `qru_top` static IR drop, fed at bumps 50 um apart | at most 2.0% | 1.22% VDD, 1.40% VSS | T16R | 05f341d |
-| `qru_top` die area | at most 90,434 um2 | 90,433 um2 (405.276 x 223.14 um) | T16R | 05f341d |
-| `qru_top` DRC, routing and LVS | clean | DRC deck clean, router 0 violations, LVS clean but for the n-well finding listed as a fault of the command | T16R | 05f341d |
+| `qru_top` setup at SS, routed | met | +18.1 ps | T17H | 6f05abf |
+| `qru_top` hold, routed, every corner and mode | met | +6.4 ps (FF) | T17H | 6f05abf |
+| `qru_top` port registers' clock skew | at most 58.8 ps at every corner | 50.4 ps | T17H | 6f05abf |
+| `qru_top` clock-pin slew | at most 60 ps at TT | 51.2 ps | T17H | 6f05abf |
+| `qru_top` slew | at most 320 ps | met at every corner | T17H | 6f05abf |
+| `qru_top` static IR drop, fed at bumps 50 um apart | at most 2.0% | 1.22% VDD, 1.35% VSS | T17H | 6f05abf |
+| `qru_top` die area | at most 90,434 um2 | 90,433 um2 (405.276 x 223.14 um) | T17H | 6f05abf |
+| `qru_top` DRC, routing and LVS | clean | DRC deck clean, router 0 violations, LVS clean but for the n-well finding listed as a fault of the command | T17H | 6f05abf |
 | `qru_top` cells at synthesis | 48,000 ceiling (1.5 times the 32,000 cells setting) | 42,130 (38,318 logic cells) | T14 | a1a7b68 |
-| `qru_top` SLVT share | at most 25% | 1.21% | T16R | 05f341d |
-| IR split, slice plus top, per rail | at most 3% | 2.05% VDD, 2.02% VSS | S13, T16R | 05f341d |
-| Flat timing of the hierarchy | met | met: setup +20.4 ps, hold +17.2 ps at SS and +6.4 ps at FF, both modes | S13, T16R | 05f341d |
-| Idle standard-cell power | at most 15% of full load | 4.56% (2.89 mW idle, 63.4 mW on the workload, SRAMs left out) | S13, T16R | 05f341d |
-| N-well taps in the merged top GDS (own check standing in for LVS wells) | every n-well tapped | pass (2,154 n-wells; TE1's ECO GDS passed at 8174c9f) | T16R | 05f341d |
-| Four-state reset | no unknown control output | 4 of 4 runs pass | own check | e9138eb |
-| Scan flush | every chain | 4 slice and 21 top chains pass (lengths 42 to 1,433); TE1's top ECO netlist passed at 8174c9f | S13, T16R | 05f341d |
+| `qru_top` SLVT share | at most 25% | 1.67% | T17H | 6f05abf |
+| IR split, slice plus top, per rail | at most 3% | 2.05% VDD, 1.97% VSS | S14, T17H | 6f05abf |
+| Flat timing of the hierarchy | met | met: setup +18.1 ps, hold +31.4 ps at SS and +6.4 ps at FF, both modes | S14, T17H | 6f05abf |
+| Idle standard-cell power | at most 15% of full load | 4.40% (2.78 mW idle, 63.3 mW on the workload, SRAMs left out) | S14, T17H | 6f05abf |
+| N-well taps in the merged top GDS (own check standing in for LVS wells) | every n-well tapped | pass (2,154 n-wells; TE1's ECO GDS passed at 8174c9f) | T17H | 6f05abf |
+| Four-state reset | no unknown control output | 4 of 4 runs pass | own check | 4c619d3 |
+| Scan flush | every chain | 4 slice and 21 top chains pass (lengths 42 to 1,433); TE1's top ECO netlist passed at 8174c9f | S14, T17H | 6f05abf |
 | ECO slice: rounding change, instances moved | at most 1% (471) | 0 | E5 | e9138eb |
 | ECO slice: cells added | about 120 gates (goal at most 180) | 218 (6 registers), 41 swept | E5 | e9138eb |
 | ECO slice: setup kept on the lane's output stage | at least 175 ps at SS | 194.2 ps before the change, 180.0 ps after | S12, E5 | e9138eb |
-| ECO slice: sign-off | SIGNOFF PASS | SIGNOFF OPEN, only the cell-count goal open (setup +27.0 ps, hold +9.2 ps) | E6 (E5 at e9138eb the same) | 4ec7721 |
+| ECO slice: sign-off | SIGNOFF PASS | SIGNOFF OPEN, only the cell-count goal open (setup +27.0 ps, hold +9.2 ps) | E7 (E5 and E6 the same) | 4c619d3 |
 | ECO slice: scan flush | every chain | 4 chains pass (1,202 to 1,208 flops) | E5 | e9138eb |
 | ECO top: tiny-diagonal change on T13, instances moved | at most 1% (511) | 0 | TE1 | 8174c9f |
 | ECO top: cells added | about 40 gates and two flops | 28 (4 registers), 8 swept | TE1 | 8174c9f |
@@ -68,30 +69,28 @@ is not signed off. The last `signoff run` of `qru_top` (run T16R at commit 05f34
 Closed: the specification, the reference model, the RTL of both levels at full size with the changes since its
 freeze named in the plan (section RTL freeze), the testbench and the slice's own bench (all runs pass, mutants and
 coverage in CI), constraints of both levels in both modes with one shift clock per clock port at the top, scan
-chains with buffered ports on both levels, `qru_slice` to SIGNOFF PASS (runs S11, S12 and S13, the slice's steps of
-`make signoff` from an empty build folder, S12 and S13 on new machines with the same figures), the top's grid (IR drop and
-the IR split met), the top's hold in every mode and corner, its port-register skew and clock-pin slew, and flat timing of the hierarchy (run T16R), the top's DRC, the four-state reset check, the late changes' specification, model, cases and
-patches, the physical ECO stages with SAT-proven reuse of base nets, the slice's late change on S12 and S13 (runs E5 and E6, no
-instance moved, routed clean, scan flush passing, SIGNOFF OPEN on its cell count alone), and the hand-off views of
-both revisions and both levels as built in earlier runs (`make handoff-copy`). CI (`make ci`) passed from a clean
-clone with an empty HOME at commit 81dd065, in about 24 minutes (above its 20-minute aim) with the top's own checks
-running beside it (19.4 minutes at 0427aaf with less beside it).
+chains with buffered ports on both levels, `qru_slice` to SIGNOFF PASS (runs S11 to S14, S12 to S14 on new machines
+with the same figures), every timing, electrical, clock, grid, IR, DRC and routing check of `qru_top` (run T17H:
+setup +18.1 ps, hold +6.4 ps, port skew 50.4 ps, clock-pin slew 51.2 ps, no slew pin over), the IR split, flat
+timing of the hierarchy, idle power, the SLVT share, the scan flush, the tap check and the four-state reset check on
+S14 and T17H, the late changes' specification, model, cases and patches, the physical ECO stages with SAT-proven reuse
+of base nets, and the slice's late change on S12, S13 and S14 (runs E5 to E7, no instance moved, routed clean, scan
+flush passing, SIGNOFF OPEN on its cell count alone). CI (`make ci`) passed from a clean clone with an empty HOME in
+13 minutes at commit 6cf7d6d with the step timing of 4c619d3, beside the slice's flow on the same machine.
 
 Open (each in `signoff/pending` with its figure and cause):
-- `qru_top` (run T16R): setup (-2.7 ps on one endpoint, `row_out_ready` to `row_out_data[127]`) and 5 slew pins
-  at SS, two of them `test_mode` loads 218 um from their port. A placement repair 55% under the slew limit took the
-  top from T14R's -57.9 ps, 80 slew pins and 60.08 ps clock-pin slew to these figures and met port skew and hold at
-  every corner. The fixes for the slew pins (`REPAIR_FREE_PORTS` at placement, port drivers in the repair stage's
-  split round) are committed and have not run in a full build, and the split round itself was not run on T16R.
-- The top's late change was last run on T13 (run TE1, SIGNOFF FAIL on the base's misses and a frozen exception
-  pattern since corrected); it has not been run on T16R, so the top's ECO revision and its hand-off views do not
-  match the current base.
-- `make signoff` has not run to its end. Its one single run (runs S13, E6 and T15 at 4ec7721, from an empty build
-  folder on a new machine) signed off the slice, ran the slice's late change and reproduced T14 up to the top's
-  detailed route, where it was stopped. The slice's steps took three hours in that run, and the top's flow and repair
-  stage take about five by the times measured on T14 and T14R, more than one working session. T16R's figures come from the
-  top's steps run by hand in the script's order from T15's global placement, with the split round left out. `make` has
-  not run end to end.
+- `qru_top` (run T17H) is SIGNOFF OPEN on the LVS n-well row alone, a fault of the command: it reports 1,380 n-wells
+  without a tap at the same coordinates inside the mirrored slice `u_slice1` in every top layout since run T10,
+  while the slice's own LVS passes and the project's tap check finds every n-well of the merged GDS tapped. Only
+  SIGNOFF PASS counts as signed off, so the top is not signed off.
+- `qru_slice_eco` adds 218 cells against its goal of 180 after three different attempts (runs E1 to E4).
+- The top's late change was last signed off on T13 (run TE1, SIGNOFF FAIL on the base's misses and a frozen
+  exception pattern since corrected); it has not been signed off on T17H, so the top's ECO revision and its hand-off
+  views do not match the current base.
+- `make signoff` has not run to its end in one go. The steps of runs S14 to T17H ran by hand in the script's order
+  from an empty build folder, with two changes to the top's repair stage committed while they ran (the port-register
+  fix and the hold round, both now in the script). On this machine the slice's steps took 76 minutes and the top's
+  flow, repair stage, hold round and sign-off about 2.5 hours. `make` has not run end to end.
 
 ## Tools
 

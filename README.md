@@ -76,7 +76,8 @@ timing of the hierarchy, idle power, the SLVT share, the scan flush, the tap che
 S14 and T17H, the late changes' specification, model, cases and patches, the physical ECO stages with SAT-proven reuse
 of base nets, and the slice's late change on S12, S13 and S14 (runs E5 to E7, no instance moved, routed clean, scan
 flush passing, SIGNOFF OPEN on its cell count alone). CI (`make ci`) passed from a clean clone with an empty HOME in
-13 minutes at commit 6cf7d6d with the step timing of 4c619d3, beside the slice's flow on the same machine.
+13 minutes at commit 9dd4f8c (10 steps, the slice's placement 9.5 minutes of it), beside the top's late change on the
+same machine.
 
 Open (each in `signoff/pending` with its figure and cause):
 - `qru_top` (run T17H) is SIGNOFF OPEN on the LVS n-well row alone, a fault of the command: it reports 1,380 n-wells

@@ -117,7 +117,7 @@ The project needs these tools, as installed on the build machine:
 | `make handoff-copy` | the hand-off folders from results already built |
 | `make eco ECO_LEVEL=qru_slice` (or `qru_top`) | the late change of that level on its routed base: patched synthesis, cone copy with proven reuse, incremental route, split of slow loads, views, slack report |
 | `make eco-scan-flush ECO_LEVEL=...` | the scan flush on that level's ECO netlist |
-| `scripts/routed_repair.sh LEVEL [ECO_CONFIG]` | the repair stage on a routed database: port registers, slew, setup sizing (top), hold, then a split round on the sign-off parasitics (run by `make signoff` when a timing pass finds a setup, hold, slew, capacitance or port-skew miss) |
+| `scripts/routed_repair.sh LEVEL [ECO_CONFIG]` | the repair stage on a routed database: port registers, slew, setup sizing (top), hold, then a split round on the sign-off parasitics; with `ROUTED_REPAIR_HOLD_ONLY=1` a hold round alone on the final database (`make signoff` runs the stage when a timing pass finds a setup, hold, slew, capacitance or port-skew miss, and the hold round when the pass after it still finds a hold miss) |
 | `make eco-bench`, `make eco-verify` | the ECO revision's bench, coverage and mutants on the patched RTL |
 | `make picture ODB=... PNG=...` | a layout picture of a database |
 

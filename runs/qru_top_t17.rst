@@ -228,7 +228,7 @@ What did not run
   and the order in which it runs the top's sign-off and own checks beside the top's late change.
 - The top's late change on T17H: ``make eco ECO_LEVEL=qru_top`` was started beside the sign-off on 4 threads and placed
   its change (``eco: 40 cells added (4 registers, 12 by repair), 8 gates swept, 0 registers removed``), but its
-  incremental route was still in its second iteration (589 violations after the first) when the working session
-  ended, and it was stopped. Its views, its sign-off and its scan flush did not run, so TE1 on T13 stays the top
+  incremental route was in its third iteration (589 and 182 violations after the first two) when it was stopped
+  to end the working session. Its views, its sign-off and its scan flush did not run, so TE1 on T13 stays the top
   ECO of record.
 - ``make handoff-copy``: the base views of both levels are new, the top's ECO revision is not.

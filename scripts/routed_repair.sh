@@ -24,6 +24,14 @@ session() {
 }
 hold_only=${ROUTED_REPAIR_HOLD_ONLY:-0}
 
+# a round's work folder, started empty, with the SDC of the database that the round starts from
+new_round() {
+  work=$1
+  rm -rf $work
+  mkdir -p $work/results
+  cp $2 $work/results/5_eco_place.sdc
+}
+
 # the new buffers' nets, incrementally, run again on a stop at DRT-1231 as in the ECO's route stage, and the flow's
 # own finish. the top's repair of run T14 stopped so on a different scan-in pin in each of its three runs, each time
 # in the second optimization pass, so after the last such stop every signal net is routed again on its guides
@@ -59,10 +67,7 @@ finish() {
 # while its hold session ran, and 15 endpoints missed hold by up to 7.5 ps once routed. its few new buffers are
 # routed incrementally, and every signal net again only after three stops on DRT-1231
 if [ "$hold_only" = 1 ]; then
-  work=build/${config}_repair_hold
-  rm -rf $work
-  mkdir -p $work/results
-  cp $base/6_final.sdc $work/results/5_eco_place.sdc
+  new_round build/${config}_repair_hold $base/6_final.sdc
   session_args=ROUTED_SETUP_REPAIR=0
   session 5_repair_hold_func $base/6_final.odb func 0 0 5_repair_hold_func.odb
   session 5_repair_hold_shift $work/results/5_repair_hold_func.odb shift 0 1 5_eco_place.odb
@@ -80,9 +85,7 @@ if [ "$config" = "$level" ] && [ "${ROUTED_REPAIR_SPLIT_ONLY:-0}" != 1 ]; then
       cp $base/6_final.$suffix $base/6_final.flow.$suffix
     done
   fi
-  rm -rf $work
-  mkdir -p $work/results
-  cp $base/6_final.flow.sdc $work/results/5_eco_place.sdc
+  new_round $work $base/6_final.flow.sdc
 
   # registers late on the tree, then slew and capacitance, then hold in the functional mode and in shift
   flow run RUN_SCRIPT=$PWD/flow/scripts/port_skew_repair.tcl RUN_LOG_NAME_STEM=5_repair_skew \
@@ -100,11 +103,8 @@ signoff run signoff/$config.toml --only parasitics,electrical,clocks --out $spli
 found=$(scripts/report_miss.py $split/report.json 'electrical:slew/*' 'clocks:slew/*')
 echo "routed_repair: slew before the split round: $found"
 if [ "$found" = miss ]; then
-  work=build/${config}_repair_split
+  new_round build/${config}_repair_split $base/6_final.sdc
   spef=$split/parasitics
-  rm -rf $work
-  mkdir -p $work/results
-  cp $base/6_final.sdc $work/results/5_eco_place.sdc
   input=$base/6_final.odb
 
   # the first round's moves load some leaves after it measured them (read_pending of the second row buffer, 60.08 ps

@@ -480,6 +480,16 @@ slice's and the top's figures are sign-off's; the ECO runs' are the flow's, exce
      - 0
      - \-
      - `TE1 <qru_top_eco.rst>`_
+   * - TE2
+     - top ECO
+     - tiny-diagonal change on T17H: placed (40 cells, 4 registers), stopped in the third iteration of its route
+     - \-
+     - \-
+     - \-
+     - \-
+     - 182
+     - \-
+     - `S14, E7 and T17 <qru_top_t17.rst>`_
 
 The bench runs B1 to B5 are recorded in `RTL against the bench <rtl_bench.rst>`_.
 

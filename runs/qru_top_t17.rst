@@ -226,7 +226,7 @@ What did not run
 - ``make signoff`` as one command: its steps ran by hand in its order, and the repair stage changed twice while they
   ran. The script now holds both changes (the port-register detection and the hold round after a second timing pass),
   and the order in which it runs the top's sign-off and own checks beside the top's late change.
-- The top's late change on T17H: ``make eco ECO_LEVEL=qru_top`` was started beside the sign-off on 4 threads and placed
+- The top's late change on T17H (run TE2): ``make eco ECO_LEVEL=qru_top`` was started beside the sign-off on 4 threads and placed
   its change (``eco: 40 cells added (4 registers, 12 by repair), 8 gates swept, 0 registers removed``), but its
   incremental route was in its third iteration (589 and 182 violations after the first two) when it was stopped
   to end the working session. Its views, its sign-off and its scan flush did not run, so TE1 on T13 stays the top

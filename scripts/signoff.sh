@@ -36,7 +36,8 @@ step slice-views make -s slice-views
 # the slice's sign-off, floorplan check and late change need only the routed slice, so they run beside the top's
 # flow, on 4 cores each beside its 8
 slice_eco() {
-  make -s eco-src && make -s eco ECO_LEVEL=qru_slice && signoff run signoff/qru_slice_eco.toml -j 4
+  make -s eco-src && make -s eco ECO_LEVEL=qru_slice && signoff run signoff/qru_slice_eco.toml -j 4 &&
+    make -s eco-scan-flush ECO_LEVEL=qru_slice
 }
 background signoff-qru_slice signoff run signoff/qru_slice.toml -j 4
 background floorplan-qru_slice make -s check-floorplan CHECK_ODB=build/qru_slice/results/6_final.odb
@@ -61,8 +62,13 @@ background_after idle-power tap-check make -s tap-check
 # the top's late change, with the slice's ECO revision
 await eco-qru_slice
 step eco-qru_top make -s eco ECO_LEVEL=qru_top
+background eco-scan-flush make -s eco-scan-flush ECO_LEVEL=qru_top
+background_after eco-scan-flush eco-tap-check make -s tap-check TAP_CHECK_GDS=build/qru_top_eco/results/6_final.gds
+background_after eco-tap-check eco-slvt-share make -s slvt-share SLVT_SLICE_DB=build/qru_slice_eco/results/6_final.odb \
+  SLVT_TOP_DB=build/qru_top_eco/results/6_final.odb
 step signoff-qru_top_eco signoff run signoff/qru_top_eco.toml
 collect
+step handoff make -s handoff-copy
 
 summary
 signed_off

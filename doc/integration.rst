@@ -144,8 +144,9 @@ block as delivered. The table gives what is not signed off and why; every figure
      - Not signed off
      - Reason
    * - ``qru_top``, ECO revision
-     - setup, hold, port skew, clock-pin slew and slew at SS
-     - built on the base of run T13 as its flow left it (run TE1), not yet signed off on run T17H
+     - the slice's ECO revision that it carries
+     - built on the base of run T17H (run TE2), whose own items all pass; it is open because ``qru_slice_eco`` is
+       open on its added cells
    * - ``qru_top``, both revisions
      - LVS n-well check
      - a fault of the sign-off command: it reports 1,380 n-wells without a tap at the same coordinates in every
@@ -155,5 +156,5 @@ block as delivered. The table gives what is not signed off and why; every figure
      - 218 added for the rounding change (runs E5 to E7); the function, ports and timing of the revision are signed off
        otherwise
 
-The ECO revision of the top is built on the base revision's routed top of run T13 as the flow left it, so its
-hold and slew misses are the base's.
+The ECO revision of the top is built on the base revision's routed top of run T17H and keeps its timing (setup
++17.1 ps at SS, hold +6.0 ps at FF, port-register skew 50.0 ps in run TE2).

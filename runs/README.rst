@@ -4,7 +4,7 @@ Runs
 Every run that decided something is listed here. Slack is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and
 35 ps setup uncertainty, hold at the fast corner with 8 ps. Area is standard-cell area without taps. A dash means
 the run did not reach that figure. DRC is the detailed router's violation count at its last iteration. From run S9 the
-slice's and the top's figures are sign-off's; the ECO runs' are the flow's, except TE1's, which are sign-off's.
+slice's and the top's figures are sign-off's; the ECO runs' are the flow's, except TE1's and TE2's, which are sign-off's.
 
 .. list-table::
    :header-rows: 1
@@ -479,17 +479,18 @@ slice's and the top's figures are sign-off's; the ECO runs' are the flow's, exce
      - \-
      - 0
      - \-
-     - `TE1 <qru_top_eco.rst>`_
+     - `TE1 and TE2 <qru_top_eco.rst>`_
    * - TE2
      - top ECO
-     - tiny-diagonal change on T17H: placed (40 cells, 4 registers), stopped in the third iteration of its route
+     - tiny-diagonal change on T17H with E7's slice (40 cells, 4 registers, none moved), routed, views, sign-off;
+       SIGNOFF OPEN on the base's LVS n-well row and the slice ECO's cell count
+     - +17.1
+     - 0
+     - +6.0
      - \-
-     - \-
-     - \-
-     - \-
-     - 182
-     - \-
-     - `S14, E7 and T17 <qru_top_t17.rst>`_
+     - 0
+     - 6,699
+     - `TE1 and TE2 <qru_top_eco.rst>`_
 
 The bench runs B1 to B5 are recorded in `RTL against the bench <rtl_bench.rst>`_.
 

@@ -227,8 +227,8 @@ What did not run
   ran. The script now holds both changes (the port-register detection and the hold round after a second timing pass),
   and the order in which it runs the top's sign-off and own checks beside the top's late change.
 - The top's late change on T17H (run TE2): ``make eco ECO_LEVEL=qru_top`` was started beside the sign-off on 4 threads and placed
-  its change (``eco: 40 cells added (4 registers, 12 by repair), 8 gates swept, 0 registers removed``), but its
-  incremental route was in its third iteration (589 and 182 violations after the first two) when it was stopped
-  to end the working session. Its views, its sign-off and its scan flush did not run, so TE1 on T13 stays the top
-  ECO of record.
+  its change (``eco: 40 cells added (4 registers, 12 by repair), 8 gates swept, 0 registers removed``). Its first
+  route stopped on DRT-1231 in its second iteration (``Pin u_backsub.columns\[0\]$_SDFFCE_PN0P_/SI does not have
+  access point``), and the retry with that net cleared was stopped in its first iteration to end the working
+  session. The next session finished it; see `TE1 and TE2 <qru_top_eco.rst>`_.
 - ``make handoff-copy``: the base views of both levels are new, the top's ECO revision is not.

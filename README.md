@@ -18,7 +18,9 @@ figure). `qru_slice` is signed off: runs S11 (commit d99bea2), S12 (e9138eb), S1
 from an empty build folder and the last three on new machines, all ended in SIGNOFF PASS with the same figures. The
 design as a whole is not signed off. The last `signoff run` of `qru_top` (run T17H at commit 6f05abf: the flow on S14's
 views, the repair stage and a hold round on the routed database) ended in SIGNOFF OPEN with 28 checks passed and only
-the LVS n-well row open, which is a fault of the command (the project's own tap check stands in and passes). Of the ECO revision, `qru_slice_eco` (runs E5 on S12 and E6 on S13) ended in SIGNOFF OPEN on its cell-count goal alone, and `qru_top_eco` was last run on T13 (run TE1, SIGNOFF FAIL). Every miss stands in `signoff/pending` with its figure and cause.
+the LVS n-well row open, which is a fault of the command (the project's own tap check stands in and passes). Of the ECO revision, `qru_slice_eco` (runs E5 to E7) ended in SIGNOFF OPEN on its cell-count goal alone, and `qru_top_eco`
+(run TE2 on T17H, sign-off at commit b133ec7) in SIGNOFF OPEN on two inherited items: the base's LVS n-well row and
+the slice's ECO revision being OPEN. Every miss stands in `signoff/pending` with its figure and cause.
 
 | Target | Bound | Measured | Run | Commit |
 |---|---|---|---|---|
@@ -52,17 +54,17 @@ the LVS n-well row open, which is a fault of the command (the project's own tap 
 | IR split, slice plus top, per rail | at most 3% | 2.05% VDD, 1.97% VSS | S14, T17H | 6f05abf |
 | Flat timing of the hierarchy | met | met: setup +18.1 ps, hold +31.4 ps at SS and +6.4 ps at FF, both modes | S14, T17H | 6f05abf |
 | Idle standard-cell power | at most 15% of full load | 4.40% (2.78 mW idle, 63.3 mW on the workload, SRAMs left out) | S14, T17H | 6f05abf |
-| N-well taps in the merged top GDS (own check standing in for LVS wells) | every n-well tapped | pass (2,154 n-wells; TE1's ECO GDS passed at 8174c9f) | T17H | 6f05abf |
+| N-well taps in the merged top GDS (own check standing in for LVS wells) | every n-well tapped | pass (2,154 n-wells; TE2's ECO GDS passed at b133ec7) | T17H | 6f05abf |
 | Four-state reset | no unknown control output | 4 of 4 runs pass | own check | 4c619d3 |
-| Scan flush | every chain | 4 slice and 21 top chains pass (lengths 42 to 1,433); TE1's top ECO netlist passed at 8174c9f | S14, T17H | 6f05abf |
+| Scan flush | every chain | 4 slice and 21 top chains pass (lengths 42 to 1,433); TE2's top ECO netlist passed at b133ec7 | S14, T17H | 6f05abf |
 | ECO slice: rounding change, instances moved | at most 1% (471) | 0 | E5 | e9138eb |
 | ECO slice: cells added | about 120 gates (goal at most 180) | 218 (6 registers), 41 swept | E5 | e9138eb |
 | ECO slice: setup kept on the lane's output stage | at least 175 ps at SS | 194.2 ps before the change, 180.0 ps after | S12, E5 | e9138eb |
 | ECO slice: sign-off | SIGNOFF PASS | SIGNOFF OPEN, only the cell-count goal open (setup +27.0 ps, hold +9.2 ps) | E7 (E5 and E6 the same) | 4c619d3 |
 | ECO slice: scan flush | every chain | 4 chains pass (1,202 to 1,208 flops) | E5 | e9138eb |
-| ECO top: tiny-diagonal change on T13, instances moved | at most 1% (511) | 0 | TE1 | 8174c9f |
-| ECO top: cells added | about 40 gates and two flops | 28 (4 registers), 8 swept | TE1 | 8174c9f |
-| ECO top: sign-off, on T13 (not rerun on T14) | SIGNOFF PASS | SIGNOFF FAIL: the base's setup, hold, skew and slew misses, and the frozen clock tree on two kept flops whose exception pattern matched nothing (corrected, not rerun) | TE1 | db5687e |
+| ECO top: tiny-diagonal change on T17H, instances moved | at most 1% (534) | 0 | TE2 | b133ec7 |
+| ECO top: cells added | about 40 gates and two flops (goal at most 63) | 40 (4 registers, 12 of them repair buffers), 8 swept | TE2 | b133ec7 |
+| ECO top: sign-off | SIGNOFF PASS | SIGNOFF OPEN, only the base's LVS n-well row and `levels` (the slice's ECO revision OPEN) open; setup +17.1 ps, hold +6.0 ps, port skew 50.0 ps, frozen clock tree kept | TE2 | b133ec7 |
 
 ## Status
 
@@ -75,7 +77,8 @@ setup +18.1 ps, hold +6.4 ps, port skew 50.4 ps, clock-pin slew 51.2 ps, no slew
 timing of the hierarchy, idle power, the SLVT share, the scan flush, the tap check and the four-state reset check on
 S14 and T17H, the late changes' specification, model, cases and patches, the physical ECO stages with SAT-proven reuse
 of base nets, and the slice's late change on S12, S13 and S14 (runs E5 to E7, no instance moved, routed clean, scan
-flush passing, SIGNOFF OPEN on its cell count alone). CI (`make ci`) passed from a clean clone with an empty HOME in
+flush passing, SIGNOFF OPEN on its cell count alone), and the top's late change on T17H (run TE2: 40 cells added,
+none moved, routed clean, every own item of its sign-off passing, scan flush and tap check passing). CI (`make ci`) passed from a clean clone with an empty HOME in
 13 minutes at commit 9dd4f8c (10 steps, the slice's placement 9.5 minutes of it), beside the top's late change on the
 same machine.
 
@@ -85,9 +88,8 @@ Open (each in `signoff/pending` with its figure and cause):
   while the slice's own LVS passes and the project's tap check finds every n-well of the merged GDS tapped. Only
   SIGNOFF PASS counts as signed off, so the top is not signed off.
 - `qru_slice_eco` adds 218 cells against its goal of 180 after three different attempts (runs E1 to E4).
-- The top's late change was last signed off on T13 (run TE1, SIGNOFF FAIL on the base's misses and a frozen
-  exception pattern since corrected); it has not been signed off on T17H, so the top's ECO revision and its hand-off
-  views do not match the current base.
+- `qru_top_eco` (run TE2) is SIGNOFF OPEN on the base's LVS n-well row and on `levels`, because the slice's ECO
+  revision it carries is OPEN on its cell count.
 - `make signoff` has not run to its end in one go. The steps of runs S14 to T17H ran by hand in the script's order
   from an empty build folder, with two changes to the top's repair stage committed while they ran (the port-register
   fix and the hold round, both now in the script). On this machine the slice's steps took 76 minutes and the top's

@@ -491,6 +491,36 @@ slice's and the top's figures are sign-off's; the ECO runs' are the flow's, exce
      - 0
      - 6,699
      - `TE1 and TE2 <qru_top_eco.rst>`_
+   * - S15
+     - slice
+     - R1, ``make signoff`` from a clean checkout: GDS, repair stage, sign-off (SIGNOFF PASS, as S14)
+     - +27.8
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 6,047
+     - `R1 <release_r1.rst>`_
+   * - E8
+     - slice ECO
+     - R1: rounding change on S15 (SIGNOFF OPEN on the cell count, as E7)
+     - +27.0
+     - 0
+     - +9.2
+     - \-
+     - 0
+     - 6,067
+     - `R1 <release_r1.rst>`_
+   * - T18
+     - top
+     - R1: GDS, repair stage, hold round, sign-off (SIGNOFF OPEN on the LVS n-well row alone, as T17H)
+     - +18.1
+     - 0
+     - +6.4
+     - 0
+     - 0
+     - 6,695
+     - `R1 <release_r1.rst>`_
 
 The bench runs B1 to B5 are recorded in `RTL against the bench <rtl_bench.rst>`_.
 

@@ -17,7 +17,7 @@ Figures come from the runs named, at the commit given (the commit of the sign-of
 figure). `qru_slice` is signed off: runs S11 (commit d99bea2), S12 (e9138eb), S13 (4ec7721) and S14 (4c619d3), each
 from an empty build folder and the last three on new machines, all ended in SIGNOFF PASS with the same figures. The
 design as a whole is not signed off. The last `signoff run` of `qru_top` (run T17H at commit 6f05abf: the flow on S14's
-views, the repair stage and a hold round on the routed database) ended in SIGNOFF OPEN with 28 checks passed and only
+views, the repair stage and a hold round on the routed database; repeated by `make signoff` as run T18 at b133ec7) ended in SIGNOFF OPEN with 28 checks passed and only
 the LVS n-well row open, which is a fault of the command (the project's own tap check stands in and passes). Of the ECO revision, `qru_slice_eco` (runs E5 to E7) ended in SIGNOFF OPEN on its cell-count goal alone, and `qru_top_eco`
 (run TE2 on T17H, sign-off at commit b133ec7) in SIGNOFF OPEN on two inherited items: the base's LVS n-well row and
 the slice's ECO revision being OPEN. Every miss stands in `signoff/pending` with its figure and cause.
@@ -90,10 +90,12 @@ Open (each in `signoff/pending` with its figure and cause):
 - `qru_slice_eco` adds 218 cells against its goal of 180 after three different attempts (runs E1 to E4).
 - `qru_top_eco` (run TE2) is SIGNOFF OPEN on the base's LVS n-well row and on `levels`, because the slice's ECO
   revision it carries is OPEN on its cell count.
-- `make signoff` has not run to its end in one go. The steps of runs S14 to T17H ran by hand in the script's order
-  from an empty build folder, with two changes to the top's repair stage committed while they ran (the port-register
-  fix and the hold round, both now in the script). On this machine the slice's steps took 76 minutes and the top's
-  flow, repair stage, hold round and sign-off about 2.5 hours. `make` has not run end to end.
+- `make signoff` ran as one command from a clean clone of commit b133ec7 (run R1, record `runs/release_r1.rst`),
+  and repeated every figure of the hand-run steps: `qru_slice` SIGNOFF PASS, `qru_slice_eco` OPEN on its cell
+  count, `qru_top` OPEN on the LVS n-well row alone, and every own check passing. Its last part, the top's late
+  change with its sign-off, scan flush, tap check and SLVT share, and the hand-off copy, was still running when this
+  README was written; those figures come from run TE2. `make` (the hand-off target) has not run end to end as one
+  command.
 
 ## Tools
 

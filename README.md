@@ -79,8 +79,8 @@ S14 and T17H, the late changes' specification, model, cases and patches, the phy
 of base nets, and the slice's late change on S12, S13 and S14 (runs E5 to E7, no instance moved, routed clean, scan
 flush passing, SIGNOFF OPEN on its cell count alone), and the top's late change on T17H (run TE2: 40 cells added,
 none moved, routed clean, every own item of its sign-off passing, scan flush and tap check passing). CI (`make ci`) passed from a clean clone with an empty HOME in
-13 minutes at commit 9dd4f8c (10 steps, the slice's placement 9.5 minutes of it), beside the top's late change on the
-same machine.
+15.5 minutes at commit b133ec7 (10 steps), beside `make signoff` and a top ECO route on the same machine, and in 13
+minutes at 9dd4f8c with one run beside it. Later commits change records and documents only.
 
 Open (each in `signoff/pending` with its figure and cause):
 - `qru_top` (run T17H) is SIGNOFF OPEN on the LVS n-well row alone, a fault of the command: it reports 1,380 n-wells

@@ -521,6 +521,16 @@ slice's and the top's figures are sign-off's; the ECO runs' are the flow's, exce
      - 0
      - 6,695
      - `R1 <release_r1.rst>`_
+   * - TE3
+     - top ECO
+     - R1: tiny-diagonal change on T18 with E8's slice (SIGNOFF OPEN on the inherited rows, as TE2)
+     - +17.1
+     - 0
+     - +6.0
+     - \-
+     - 0
+     - 6,699
+     - `R1 <release_r1.rst>`_
 
 The bench runs B1 to B5 are recorded in `RTL against the bench <rtl_bench.rst>`_.
 

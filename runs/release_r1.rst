@@ -117,9 +117,33 @@ is found only beside the working checkout; the runs made there (S14, T17H and TE
 Top's late change (TE3)
 -----------------------
 
-The ECO's first detailed route stopped on DRT-1231 at the same pin as TE2's (``u_backsub.columns\[0\]$_SDFFCE_PN0P_/SI``),
-after about 40 minutes, and the stage's retry routed it again with that net cleared. Every top ECO so far loses that
-first attempt; the cause of the missing access point was not diagnosed.
+The top's late change took 104.6 minutes: stage 2 placed the same 40 cells as TE2 with no instance moved, and the
+first detailed route stopped on DRT-1231 at the same pin as TE2's (``u_backsub.columns\[0\]$_SDFFCE_PN0P_/SI``)
+after about 40 minutes. The stage's retry routed it again with that net cleared and ended with no violation. The
+slack report of the changed registers is the same as TE2's to the last digit::
 
-At the time of writing the retry was routing, and the ECO's views, its sign-off, its scan flush, tap check and SLVT
-share and the hand-off copy had not run.
+    eco  slow     45 pins  changed setup     44.5 hold     44.5  design setup     17.1 hold     40.2
+    eco  fast     45 pins  changed setup    215.6 hold     14.2  design setup    196.9 hold      6.0
+
+The pin's net (``_00022_``, from ``u_backsub.columns[4]`` QN to ``u_backsub.columns[0]`` SI) is a base net that the
+change leaves as it is. Stage 2 legalised a new AND4 (``eco_cell_4``) in the row under the flop, below its SI pin,
+and the net kept its routed wires. A likely fix, not yet tried, is to clear in the first attempt the wires of base
+nets whose pins lie within a row of a new cell.
+
+Sign-off (19.7 minutes) and the ECO revision's own checks::
+
+    SIGNOFF OPEN qru_top_eco (not signed off): 28 passed; open: lvs, levels; not applicable: lock, antenna, rebuilt, faults
+    PASS scan-flush qru_top: 21 chains, lengths 42 to 1436, 1500 cycles, starts zeros, ones, random, 0 broken
+    tap-check: build/qru_top_eco/results/6_final.gds: 2154 merged n-wells, 0 without a tap
+    slvt-share: qru_top   pass SLVT share 1.67% (at most 25%)
+
+The record check passed against TE2's figures (``PASS  record  18 of 18 items passed``). The hand-off copy wrote
+the four folders under ``build/handoff``. The run ended after 6 hours 5 minutes::
+
+    23 passed, 0 failed
+    signoff: not signed off: eco-qru_slice signoff-qru_top signoff-qru_top_eco
+    make: *** [Makefile:83: signoff] Error 1
+
+Every step passed, and the design is not signed off: ``qru_slice_eco`` is OPEN on its cell count,
+``qru_top`` on the LVS n-well row (a fault of the command), and ``qru_top_eco`` on both of those, inherited. Flat
+timing, idle power and the IR split were run on the base revision only.

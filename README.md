@@ -90,12 +90,12 @@ Open (each in `signoff/pending` with its figure and cause):
 - `qru_slice_eco` adds 218 cells against its goal of 180 after three different attempts (runs E1 to E4).
 - `qru_top_eco` (run TE2) is SIGNOFF OPEN on the base's LVS n-well row and on `levels`, because the slice's ECO
   revision it carries is OPEN on its cell count.
-- `make signoff` ran as one command from a clean clone of commit b133ec7 (run R1, record `runs/release_r1.rst`),
-  and repeated every figure of the hand-run steps: `qru_slice` SIGNOFF PASS, `qru_slice_eco` OPEN on its cell
-  count, `qru_top` OPEN on the LVS n-well row alone, and every own check passing. Its last part, the top's late
-  change with its sign-off, scan flush, tap check and SLVT share, and the hand-off copy, was still running when this
-  README was written; those figures come from run TE2. `make` (the hand-off target) has not run end to end as one
-  command.
+- `make signoff` ran as one command from a clean clone of commit b133ec7 (run R1, 6 hours 5 minutes, record
+  `runs/release_r1.rst`). All 23 steps passed and every figure repeated the hand-run steps (S14, E7, T17H, TE2), so
+  the verdicts above stand: `qru_slice` SIGNOFF PASS, the other three levels SIGNOFF OPEN on the two rows listed
+  here, and every own check passing. The run ends in `not signed off`, as it must while a level is OPEN. Flat
+  timing, idle power and the IR split ran on the base revision only. `make` (the hand-off target) has not run end to
+  end as one command; R1 wrote the same hand-off folders.
 
 ## Tools
 

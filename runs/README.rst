@@ -4,7 +4,7 @@ Runs
 Every run that decided something is listed here. Slack is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and
 35 ps setup uncertainty, hold at the fast corner with 8 ps. Area is standard-cell area without taps. A dash means
 the run did not reach that figure. DRC is the detailed router's violation count at its last iteration. From run S9 the
-slice's and the top's figures are sign-off's; the ECO runs' are the flow's, except TE1's and TE2's, which are sign-off's.
+slice's and the top's figures are sign-off's; the ECO runs' are the flow's, except those of E7, E8 and TE1 to TE3, which are sign-off's.
 
 .. list-table::
    :header-rows: 1

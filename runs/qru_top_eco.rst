@@ -68,7 +68,7 @@ flow's SDC, one corner a session (``make eco-report``)::
     SIGNOFF FAIL qru_top_eco (not signed off): 28 passed; failed: record; open: lvs, levels
 
 The record failed because ``runs/signoff.csv`` still held TE1's figures. The same run again with ``--record`` (on
-4 cores, 47 minutes) wrote TE2's figures::
+4 cores, about 52 minutes) wrote TE2's figures::
 
     SIGNOFF OPEN qru_top_eco (not signed off): 28 passed; open: lvs, levels; not applicable: antenna, rebuilt, faults, record
 

@@ -5,10 +5,10 @@ R1 is the first ``make signoff`` run from start to end as one command. It ran fr
 with ``build/`` a link to a new, empty folder, on this machine's 15 cores (slice flow on 8 threads, top flow on 12,
 ECO flows on 4). During the top's flow the clone was brought forward to commit a13ab96, which changes only
 ``runs/``, ``README.md`` and ``doc/``. It gave ``runs/signoff.csv`` the figures of run TE2, which the record check
-of ``qru_top_eco`` compares with. No file that the flow, the checks or the sign-off configurations read differs
-between the two commits.
+of ``qru_top_eco`` compares with. Apart from that record, no file that the flow, the checks or the sign-off
+configurations read differs between the two commits.
 
-Levels S15, E8, T18 and TE3 below are R1's builds of the slice, the slice's late change, the top and the top's late
+Runs S15, E8, T18 and TE3 below are R1's builds of the slice, the slice's late change, the top and the top's late
 change.
 
 .. list-table::

@@ -9,7 +9,7 @@ TOP_RESULTS := build/qru_top/results
 
 include model/model.mk eco/eco.mk eco/eco_flow.mk
 
-.PHONY: all ci bench slice-synth slice-place slice slice-views top-synth top-place top top-views handoff handoff-copy signoff \
+.PHONY: all ci bench slice-synth slice-place slice slice-closure slice-views top-synth top-place top top-closure top-views handoff handoff-copy signoff \
 	check-placed check-floorplan early-slice early-top clean
 
 all: handoff
@@ -36,6 +36,13 @@ check-placed:
 
 check-floorplan:
 	openroad -exit -no_splash scripts/check_floorplan.tcl
+
+# the repair stage on the routed database, where a timing pass with the sign-off parasitics finds a miss
+slice-closure: $(SLICE_RESULTS)/closure.done
+
+$(SLICE_RESULTS)/closure.done: $(SLICE_RESULTS)/6_final.odb
+	scripts/timing_closure.sh qru_slice
+	touch $@
 
 # abstract and timing views, one corner a session so that each view keeps its own delays
 write_views = for corner in slow fast typical; do $(1) RUN_LOG_NAME_STEM=views_$$corner VIEW_CORNER=$$corner || exit 1; done
@@ -64,6 +71,12 @@ top-place:
 top:
 	$(TOP_FLOW) finish
 
+top-closure: $(TOP_RESULTS)/closure.done
+
+$(TOP_RESULTS)/closure.done: $(TOP_RESULTS)/6_final.odb
+	scripts/timing_closure.sh qru_top
+	touch $@
+
 TOP_VIEWS := build/qru_top/views
 TOP_VIEW := $(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl VIEW_STAGE=6_final VIEWS_DIR=$(CURDIR)/$(TOP_VIEWS)
 
@@ -85,7 +98,7 @@ signoff:
 # hand-off views of both revisions and both levels: GDS, netlist, SPEF, SDC, LEF, Liberty and the final timing report
 HANDOFF := build/handoff
 
-handoff: slice slice-views top top-views
+handoff: slice slice-closure slice-views top top-closure top-views
 	$(MAKE) eco ECO_LEVEL=qru_slice
 	$(MAKE) eco ECO_LEVEL=qru_top
 	$(MAKE) handoff-copy

@@ -13,8 +13,9 @@ TOP_ECO_REGISTERS := u_backsub.f1_tiny* u_backsub.tiny_diagonal* u_backsub.overf
 	u_core_registers.response_data*
 # the top's ECO revision carries the slice's
 ECO_SLICE ?= build/qru_slice_eco
+# at the top the nets next to new cells are routed again from the start (see eco_place.tcl)
 ECO_FLOW_ARGS ?= $(if $(filter qru_top,$(ECO_LEVEL)),SLICE_VIEWS=$(CURDIR)/$(ECO_SLICE)/views \
-	SLICE_GDS=$(CURDIR)/$(ECO_SLICE)/results/6_final.gds)
+	SLICE_GDS=$(CURDIR)/$(ECO_SLICE)/results/6_final.gds ECO_REROUTE_NEIGHBOURS=1)
 ECO_SOURCE_COMMIT ?=
 
 ECO_SOURCE := $(ECO_WORK)/source

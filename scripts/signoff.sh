@@ -4,33 +4,12 @@ cd "$(dirname "$0")/.."
 run_name=signoff
 source scripts/steps.sh
 
-# a timing pass with the sign-off parasitics, and the repair stage on the routed database where it finds a miss in
-# setup, hold, slew, capacitance or port-register skew
-timing_closure() {
-  local level=$1
-  local found
-  signoff run signoff/$level.toml --only parasitics,slack,electrical,clocks --out build/signoff/timing/$level > /dev/null
-  found=$(scripts/report_miss.py build/signoff/timing/$level/report.json 'slack:*setup/*' 'slack:*hold/*' \
-    'clocks:port_skew/*' 'clocks:slew/*' 'electrical:slew/*' 'electrical:capacitance/*') || return 1
-  echo "$run_name: $level setup, hold, slew, capacitance and port skew: $found in the timing pass"
-  if [ "$found" = miss ]; then
-    scripts/routed_repair.sh $level || return 1
-    repaired=build/signoff/timing/$level/repaired
-    signoff run signoff/$level.toml --only parasitics,slack --out $repaired > /dev/null
-    found=$(scripts/report_miss.py $repaired/report.json 'slack:*hold/*') || return 1
-    echo "$run_name: $level hold: $found after the repair stage"
-    if [ "$found" = miss ]; then
-      HOLD_SPEF_DIR=$repaired/parasitics ROUTED_REPAIR_HOLD_ONLY=1 scripts/routed_repair.sh $level
-    fi
-  fi
-}
-
 # the four-state check needs only the RTL
 background reset-check make -s reset-check
 
 # qru_slice to GDS, its repair on the routed database and its views
 step slice make -s slice
-step slice-repair timing_closure qru_slice
+step slice-repair make -s slice-closure
 step slice-views make -s slice-views
 
 # the slice's sign-off, floorplan check and late change need only the routed slice, so they run beside the top's
@@ -45,7 +24,7 @@ background eco-qru_slice slice_eco
 
 # qru_top on the routed slice
 step top make -s top
-step top-repair timing_closure qru_top
+step top-repair make -s top-closure
 step top-views make -s top-views
 
 # the top's sign-off, which reads the slice's report, and the checks on its final database run beside its late
@@ -66,7 +45,24 @@ background eco-scan-flush make -s eco-scan-flush ECO_LEVEL=qru_top
 background_after eco-scan-flush eco-tap-check make -s tap-check TAP_CHECK_GDS=build/qru_top_eco/results/6_final.gds
 background_after eco-tap-check eco-slvt-share make -s slvt-share SLVT_SLICE_DB=build/qru_slice_eco/results/6_final.odb \
   SLVT_TOP_DB=build/qru_top_eco/results/6_final.odb
+
+# the own checks of the ECO revision, on both ECO databases
+eco_flat_timing() {
+  make -s flat-timing FLAT_OUT=build/flat_timing_eco \
+    FLAT_TOP_NETLIST=build/qru_top_eco/results/6_final.v FLAT_SLICE_NETLIST=build/qru_slice_eco/results/6_final.v \
+    FLAT_TOP_SPEF=build/qru_top_eco/results/6_final.spef FLAT_SLICE_SPEF=build/qru_slice_eco/results/6_final.spef
+}
+eco_idle_power() {
+  make -s idle-power POWER_CHECKS_DIR=build/power_checks_eco POWER_BENCH=build/eco/src/tb/qru_tb.sv \
+    POWER_TOP_NETLIST=build/qru_top_eco/results/6_final.v POWER_SLICE_NETLIST=build/qru_slice_eco/results/6_final.v \
+    POWER_TOP_SPEF=build/qru_top_eco/results/6_final.spef POWER_SLICE_SPEF=build/qru_slice_eco/results/6_final.spef \
+    POWER_SDC=build/qru_top_eco/results/6_final.sdc
+}
+background_after eco-slvt-share eco-flat-timing eco_flat_timing
+background_after eco-flat-timing eco-idle-power eco_idle_power
 step signoff-qru_top_eco signoff run signoff/qru_top_eco.toml
+step eco-ir-split make -s ir-split IR_SLICE_REPORT=build/signoff/qru_slice_eco/report.json \
+  IR_TOP_REPORT=build/signoff/qru_top_eco/report.json
 collect
 step handoff make -s handoff-copy
 

@@ -1373,6 +1373,38 @@ dict for {name location} $base_locations {
     }
   }
 }
+# the top's route stopped on DRT-1231 in runs TE1 to TE3 when a later pass ripped up a base net that had kept its
+# wires on a flop one row from a new cell, and the pin had no access point. with ECO_REROUTE_NEIGHBOURS the nets of
+# every base cell within a row of a new cell are routed from the start
+if {[env_var_exists_and_non_empty ECO_REROUTE_NEIGHBOURS] && $::env(ECO_REROUTE_NEIGHBOURS)} {
+  set reach [[[lindex [$block getRows] 0] getSite] getHeight]
+  set windows {}
+  foreach inst $new_cells {
+    set box [$inst getBBox]
+    lappend windows [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+      [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+  }
+  set neighbours 0
+  set before [dict size $touched]
+  foreach inst [$block getInsts] {
+    if {[dict exists $new_names [$inst getName]] || [[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    foreach window $windows {
+      lassign $window x0 y0 x1 y1
+      if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+        incr neighbours
+        foreach iterm [$inst getITerms] {
+          if {[$iterm getSigType] ni {POWER GROUND}} {
+            touch [$iterm getNet]
+          }
+        }
+        break
+      }
+    }
+  }
+  puts "eco: $neighbours base cells within a row of a new cell, [expr {[dict size $touched] - $before}] more nets to route"
+}
+
 set limit [expr {$base_count / 100}]
 puts "eco: $moved of $base_count base instances moved (limit $limit)"
 if {$moved > $limit} {

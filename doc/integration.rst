@@ -72,6 +72,9 @@ the following.
   a register and keeps 60% of the period for the gate; ``rst_n`` has the same budget.
 - Every other slice port is registered inside the slice and has 40% of the period inside for inputs and 50% for
   outputs. Each path between two slices has one register in the top's band, as does the merged read response.
+- The slice's rows are tapped with the LVT tap cell (``TAPCELL_ASAP7_75t_L``), every 25 um. The parent taps its own
+  rows with the same master, so that a trace of the merged layout finds the slice's n-wells tied by a tap master
+  that the parent's database also places.
 
 Revisions
 ---------

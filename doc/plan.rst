@@ -487,6 +487,10 @@ on the north edge, and scan on the south edge. The top routes on M2 to M7 and cr
 grid has M1 and M2 rails and M5 straps in the band and seam, and a mesh of M8 and M9 over the whole die, with via
 stacks down to every M5 strap below it, the slices' included (Top grid, below).
 
+The top's rows are tapped with the slices' tap cell, the LVT ``TAPCELL_ASAP7_75t_L``, although the top's primary
+threshold is RVT. The sign-off trace of the merged layout counts as taps only the masters that the top's own
+database places, so with the RVT tap at the top it found 1,380 n-wells of the slices untied (runs T10 to T17H).
+
 Power and IR drop
 ~~~~~~~~~~~~~~~~~
 

@@ -35,6 +35,9 @@ export SYNTH_HDL_FRONTEND = slang
 export SYNTH_HIERARCHICAL = 0
 export CORNER = WC
 export ASAP7_USE_VT = RVT LVT
+# one tap master across the hierarchy: the slices are tapped with the LVT tap, their primary threshold's, and the
+# sign-off LVS trace counts as taps only the masters that the top's own database holds
+export TAP_CELL_NAME = TAPCELL_ASAP7_75t_L
 export ABC_CLOCK_PERIOD_IN_PS = 1176
 
 # the stock adder map ripples the backsub products (850 ps short before placement), abc's own mapping does not

@@ -135,9 +135,9 @@ timing report. All are built from the repository and none is committed.
 Sign-off status
 ---------------
 
-``qru_slice`` of the base revision is signed off (SIGNOFF PASS, runs S11 to S14). ``qru_top`` is not, so neither is the
-block as delivered. The table gives what is not signed off and why; every figure and cause is kept in
-``signoff/pending`` and the README.
+Both levels of the base revision are signed off: ``qru_slice`` in runs S11 to S14 and ``qru_top`` in run T19, each
+with SIGNOFF PASS. The ECO revision is not, so neither is the block as delivered. The table gives what is not signed
+off and why; every figure and cause is kept in ``signoff/pending`` and the README.
 
 .. list-table::
    :header-rows: 1
@@ -146,18 +146,14 @@ block as delivered. The table gives what is not signed off and why; every figure
    * - Level
      - Not signed off
      - Reason
-   * - ``qru_top``, ECO revision
-     - the slice's ECO revision that it carries
-     - built on the base of run T17H (run TE2), whose own items all pass; it is open because ``qru_slice_eco`` is
-       open on its added cells
-   * - ``qru_top``, both revisions
-     - LVS n-well check
-     - a fault of the sign-off command: it reports 1,380 n-wells without a tap at the same coordinates in every
-       layout, and the project's tap check finds every n-well tapped
    * - ``qru_slice``, ECO revision
      - added cells against the goal of 180
      - 218 added for the rounding change (runs E5 to E7); the function, ports and timing of the revision are signed off
        otherwise
+   * - ``qru_top``, ECO revision
+     - the slice's ECO revision that it carries
+     - built on the base of run T19 (run TE4), whose own items all pass; it is open because ``qru_slice_eco`` is
+       open on its added cells
 
-The ECO revision of the top is built on the base revision's routed top of run T17H and keeps its timing (setup
-+17.1 ps at SS, hold +6.0 ps at FF, port-register skew 50.0 ps in run TE2).
+The ECO revision of the top keeps the base's timing (setup +22.7 ps at SS, hold +5.9 ps at FF, port-register skew
+50.0 ps in run TE4).

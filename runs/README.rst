@@ -4,7 +4,7 @@ Runs
 Every run that decided something is listed here. Slack is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and
 35 ps setup uncertainty, hold at the fast corner with 8 ps. Area is standard-cell area without taps. A dash means
 the run did not reach that figure. DRC is the detailed router's violation count at its last iteration. From run S9 the
-slice's and the top's figures are sign-off's; the ECO runs' are the flow's, except those of E7, E8 and TE1 to TE3, which are sign-off's.
+slice's and the top's figures are sign-off's; the ECO runs' are the flow's, except those of E7, E8 and TE1 to TE4, which are sign-off's.
 
 .. list-table::
    :header-rows: 1
@@ -531,6 +531,27 @@ slice's and the top's figures are sign-off's; the ECO runs' are the flow's, exce
      - 0
      - 6,699
      - `R1 <release_r1.rst>`_
+   * - T19
+     - top
+     - T18's flow with the slices' LVT tap master, repair stage, hold round, sign-off; SIGNOFF PASS
+     - +18.1
+     - 0
+     - +6.4
+     - 0
+     - 0
+     - 6,695
+     - `T19 and TE4 <qru_top_t19.rst>`_
+   * - TE4
+     - top ECO
+     - tiny-diagonal change on T19 with E7's slice, neighbours of new cells routed afresh, one route attempt;
+       SIGNOFF OPEN on the slice ECO's cell count alone
+     - +22.7
+     - 0
+     - +5.9
+     - \-
+     - 0
+     - 6,699
+     - `T19 and TE4 <qru_top_t19.rst>`_
 
 The bench runs B1 to B5 are recorded in `RTL against the bench <rtl_bench.rst>`_.
 

@@ -15,12 +15,14 @@ M5 straps green.
 
 Figures come from the runs named, at the commit given (the commit of the sign-off run, or of the flow for a flow
 figure). `qru_slice` is signed off: runs S11 (commit d99bea2), S12 (e9138eb), S13 (4ec7721) and S14 (4c619d3), each
-from an empty build folder and the last three on new machines, all ended in SIGNOFF PASS with the same figures. The
-design as a whole is not signed off. The last `signoff run` of `qru_top` (run T17H at commit 6f05abf: the flow on S14's
-views, the repair stage and a hold round on the routed database; repeated by `make signoff` as run T18 at b133ec7) ended in SIGNOFF OPEN with 28 checks passed and only
-the LVS n-well row open, which is a fault of the command (the project's own tap check stands in and passes). Of the ECO revision, `qru_slice_eco` (runs E5 to E7) ended in SIGNOFF OPEN on its cell-count goal alone, and `qru_top_eco`
-(run TE2 on T17H, sign-off at commit b133ec7) in SIGNOFF OPEN on two inherited items: the base's LVS n-well row and
-the slice's ECO revision being OPEN. Every miss stands in `signoff/pending` with its figure and cause.
+from an empty build folder and the last three on new machines, all ended in SIGNOFF PASS with the same figures.
+`qru_top` is signed off by run T19 (commit bcf9e3e: the flow on S14's views with the slices' tap master, the repair
+stage and a hold round on the routed database), which ended in SIGNOFF PASS with 29 checks passed. Its timing,
+clock, IR and area figures equal those of run T17H (commit 6f05abf), whose only open item was the LVS n-well row that
+the tap master closed. The design as a whole is not signed off, because the ECO revision is not. `qru_slice_eco`
+(runs E5 to E7) ended in SIGNOFF OPEN on its cell-count goal alone, and `qru_top_eco` (run TE4 on T19, commit
+c45b1bd's ECO stages) in SIGNOFF OPEN on `levels` alone, since the slice's ECO revision that it carries is OPEN.
+Every miss stands in `signoff/pending` with its figure and cause.
 
 | Target | Bound | Measured | Run | Commit |
 |---|---|---|---|---|
@@ -41,61 +43,57 @@ the slice's ECO revision being OPEN. Every miss stands in `signoff/pending` with
 | `qru_slice` cells at synthesis | 75,000 ceiling (1.5 times the 50,000 cells setting) | 40,847 (37,577 logic cells) | S12 | e9138eb |
 | `qru_slice` coverage and mutants | 90% lines and branches; 85% and 70% of mutants | 99.2%, 98.3%; 30 of 30, 17 of 20 | S12 | e9138eb |
 | `qru_slice` power on the workload | reported | 27.8 mW | S12 | e9138eb |
-| `qru_top` setup at SS, routed | met | +18.1 ps | T17H | 6f05abf |
-| `qru_top` hold, routed, every corner and mode | met | +6.4 ps (FF) | T17H | 6f05abf |
-| `qru_top` port registers' clock skew | at most 58.8 ps at every corner | 50.4 ps | T17H | 6f05abf |
-| `qru_top` clock-pin slew | at most 60 ps at TT | 51.2 ps | T17H | 6f05abf |
-| `qru_top` slew | at most 320 ps | met at every corner | T17H | 6f05abf |
-| `qru_top` static IR drop, fed at bumps 50 um apart | at most 2.0% | 1.22% VDD, 1.35% VSS | T17H | 6f05abf |
-| `qru_top` die area | at most 90,434 um2 | 90,433 um2 (405.276 x 223.14 um) | T17H | 6f05abf |
-| `qru_top` DRC, routing and LVS | clean | DRC deck clean, router 0 violations, LVS clean but for the n-well finding listed as a fault of the command | T17H | 6f05abf |
+| `qru_top` sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | T19 | bcf9e3e |
+| `qru_top` setup at SS, routed | met | +18.1 ps | T19 (T17H the same) | bcf9e3e |
+| `qru_top` hold, routed, every corner and mode | met | +6.4 ps (FF) | T19 | bcf9e3e |
+| `qru_top` port registers' clock skew | at most 58.8 ps at every corner | 50.4 ps | T19 | bcf9e3e |
+| `qru_top` clock-pin slew | at most 60 ps at TT | 51.2 ps | T19 | bcf9e3e |
+| `qru_top` slew | at most 320 ps | met at every corner | T19 | bcf9e3e |
+| `qru_top` static IR drop, fed at bumps 50 um apart | at most 2.0% | 1.22% VDD, 1.35% VSS | T19 | bcf9e3e |
+| `qru_top` die area | at most 90,434 um2 | 90,433 um2 (405.276 x 223.14 um) | T19 | bcf9e3e |
+| `qru_top` DRC, routing and LVS | clean | DRC deck clean, router 0 violations, LVS clean with every n-well tapped | T19 | bcf9e3e |
 | `qru_top` cells at synthesis | 48,000 ceiling (1.5 times the 32,000 cells setting) | 42,130 (38,318 logic cells) | T14 | a1a7b68 |
-| `qru_top` SLVT share | at most 25% | 1.67% | T17H | 6f05abf |
-| IR split, slice plus top, per rail | at most 3% | 2.05% VDD, 1.97% VSS | S14, T17H | 6f05abf |
-| Flat timing of the hierarchy | met | met: setup +18.1 ps, hold +31.4 ps at SS and +6.4 ps at FF, both modes | S14, T17H | 6f05abf |
-| Idle standard-cell power | at most 15% of full load | 4.40% (2.78 mW idle, 63.3 mW on the workload, SRAMs left out) | S14, T17H | 6f05abf |
-| N-well taps in the merged top GDS (own check standing in for LVS wells) | every n-well tapped | pass (2,154 n-wells; TE2's ECO GDS passed at b133ec7) | T17H | 6f05abf |
+| `qru_top` SLVT share | at most 25% | 1.67% | T19 | bcf9e3e |
+| IR split, slice plus top, per rail | at most 3% | 2.05% VDD, 1.97% VSS (ECO revision E7 and TE4 the same) | S14, T19 | bcf9e3e |
+| Flat timing of the hierarchy | met | met: setup +18.1 ps, hold +31.4 ps at SS and +6.4 ps at FF, both modes; ECO revision setup +22.7 ps, hold +5.9 ps at FF | S14, T19; E7, TE4 | bcf9e3e |
+| Idle standard-cell power | at most 15% of full load | 4.40% (2.78 mW idle, 63.3 mW on the workload, SRAMs left out); ECO revision 4.37% | S14, T19; E7, TE4 | bcf9e3e |
+| N-well taps in the merged top GDS (own check) | every n-well tapped | pass (2,154 n-wells), TE4's GDS too | T19, TE4 | bcf9e3e |
 | Four-state reset | no unknown control output | 4 of 4 runs pass | own check | 4c619d3 |
-| Scan flush | every chain | 4 slice and 21 top chains pass (lengths 42 to 1,433); TE2's top ECO netlist passed at b133ec7 | S14, T17H | 6f05abf |
+| Scan flush | every chain | 4 slice and 21 top chains pass (lengths 42 to 1,433); TE4's netlist too (42 to 1,436) | S14, T19, TE4 | bcf9e3e |
 | ECO slice: rounding change, instances moved | at most 1% (471) | 0 | E5 | e9138eb |
 | ECO slice: cells added | about 120 gates (goal at most 180) | 218 (6 registers), 41 swept | E5 | e9138eb |
 | ECO slice: setup kept on the lane's output stage | at least 175 ps at SS | 194.2 ps before the change, 180.0 ps after | S12, E5 | e9138eb |
 | ECO slice: sign-off | SIGNOFF PASS | SIGNOFF OPEN, only the cell-count goal open (setup +27.0 ps, hold +9.2 ps) | E7 (E5 and E6 the same) | 4c619d3 |
 | ECO slice: scan flush | every chain | 4 chains pass (1,202 to 1,208 flops) | E5 | e9138eb |
-| ECO top: tiny-diagonal change on T17H, instances moved | at most 1% (534) | 0 | TE2 | b133ec7 |
-| ECO top: cells added | about 40 gates and two flops (goal at most 63) | 40 (4 registers, 12 of them repair buffers), 8 swept | TE2 | b133ec7 |
-| ECO top: sign-off | SIGNOFF PASS | SIGNOFF OPEN, only the base's LVS n-well row and `levels` (the slice's ECO revision OPEN) open; setup +17.1 ps, hold +6.0 ps, port skew 50.0 ps, frozen clock tree kept | TE2 | b133ec7 |
+| ECO top: tiny-diagonal change on T19, instances moved | at most 1% (534) | 0 | TE4 | bcf9e3e |
+| ECO top: cells added | about 40 gates and two flops (goal at most 63) | 40 (4 registers, 12 of them repair buffers), 8 swept | TE4 | bcf9e3e |
+| ECO top: sign-off | SIGNOFF PASS | SIGNOFF OPEN on `levels` alone (the slice's ECO revision OPEN); setup +22.7 ps, hold +5.9 ps, port skew 50.0 ps, frozen clock tree kept, LVS clean | TE4 | bcf9e3e |
 
 ## Status
 
 Closed: the specification, the reference model, the RTL of both levels at full size with the changes since its
 freeze named in the plan (section RTL freeze), the testbench and the slice's own bench (all runs pass, mutants and
 coverage in CI), constraints of both levels in both modes with one shift clock per clock port at the top, scan
-chains with buffered ports on both levels, `qru_slice` to SIGNOFF PASS (runs S11 to S14, S12 to S14 on new machines
-with the same figures), every timing, electrical, clock, grid, IR, DRC and routing check of `qru_top` (run T17H:
-setup +18.1 ps, hold +6.4 ps, port skew 50.4 ps, clock-pin slew 51.2 ps, no slew pin over), the IR split, flat
-timing of the hierarchy, idle power, the SLVT share, the scan flush, the tap check and the four-state reset check on
-S14 and T17H, the late changes' specification, model, cases and patches, the physical ECO stages with SAT-proven reuse
-of base nets, and the slice's late change on S12, S13 and S14 (runs E5 to E7, no instance moved, routed clean, scan
-flush passing, SIGNOFF OPEN on its cell count alone), and the top's late change on T17H (run TE2: 40 cells added,
-none moved, routed clean, every own item of its sign-off passing, scan flush and tap check passing). CI (`make ci`) passed from a clean clone with an empty HOME in
-15.5 minutes at commit b133ec7 (10 steps), beside `make signoff` and a top ECO route on the same machine, and in 13
-minutes at 9dd4f8c with one run beside it. Later commits change records and documents only.
+chains with buffered ports on both levels, `qru_slice` to SIGNOFF PASS (runs S11 to S14), `qru_top` to SIGNOFF PASS
+(run T19: setup +18.1 ps, hold +6.4 ps, port skew 50.4 ps, clock-pin slew 51.2 ps, LVS with every n-well tapped),
+the IR split, flat timing of the hierarchy, idle power, the SLVT share, the scan flush, the tap check and the
+four-state reset check on both revisions (S14 with T19, E7 with TE4), the late changes' specification, model, cases
+and patches, the physical ECO stages with SAT-proven reuse of base nets, the slice's late change on S12, S13 and S14
+(runs E5 to E7, no instance moved, routed clean), and the top's late change on T19 (run TE4: 40 cells added, none
+moved, routed clean in one attempt, every item of its sign-off passing but `levels`).
 
 Open (each in `signoff/pending` with its figure and cause):
-- `qru_top` (run T17H) is SIGNOFF OPEN on the LVS n-well row alone, a fault of the command: it reports 1,380 n-wells
-  without a tap at the same coordinates inside the mirrored slice `u_slice1` in every top layout since run T10,
-  while the slice's own LVS passes and the project's tap check finds every n-well of the merged GDS tapped. Only
-  SIGNOFF PASS counts as signed off, so the top is not signed off.
-- `qru_slice_eco` adds 218 cells against its goal of 180 after three different attempts (runs E1 to E4).
-- `qru_top_eco` (run TE2) is SIGNOFF OPEN on the base's LVS n-well row and on `levels`, because the slice's ECO
-  revision it carries is OPEN on its cell count.
-- `make signoff` ran as one command from a clean clone of commit b133ec7 (run R1, 6 hours 5 minutes, record
-  `runs/release_r1.rst`). All 23 steps passed and every figure repeated the hand-run steps (S14, E7, T17H, TE2), so
-  the verdicts above stand: `qru_slice` SIGNOFF PASS, the other three levels SIGNOFF OPEN on the two rows listed
-  here, and every own check passing. The run ends in `not signed off`, as it must while a level is OPEN. Flat
-  timing, idle power and the IR split ran on the base revision only. `make` (the hand-off target) has not run end to
-  end as one command; R1 wrote the same hand-off folders.
+- `qru_slice_eco` adds 218 cells against its goal of 180 after three different attempts (runs E1 to E4), so it ends
+  SIGNOFF OPEN, and `qru_top_eco`, which carries it, is SIGNOFF OPEN on `levels`. The design is therefore not
+  signed off.
+- `make signoff` as one command last ran at commit b133ec7 (run R1, record `runs/release_r1.rst`): 23 steps passed,
+  every figure repeated the hand-run steps, and it ended in `not signed off`. Since then the top's tap master, the
+  top's ECO stage 2 and the steps of `make signoff` changed (commits c45b1bd and bcf9e3e), and T19 and TE4 ran those
+  steps by hand; `make signoff` has not run at these commits.
+- `make` (the hand-off target, now with the repair stage) has not run end to end as one command; R1 wrote the same
+  hand-off folders.
+- CI (`make ci`) passed from a clean clone with an empty HOME in 15.5 minutes at commit b133ec7; its run at the
+  commits above is recorded below when done.
 
 ## Tools
 
@@ -115,7 +113,8 @@ The project needs these tools, as installed on the build machine:
 |---|---|
 | `make ci` | the test command: lock, design, bench, coverage and mutants of both levels, `qru_slice` through placement with its placed checks, early sign-off of both levels, the top's synthesis |
 | `make` | both levels of both revisions to GDS and their hand-off views in `build/handoff/base` and `build/handoff/eco` (GDS, netlist, SPEF, SDC of each mode, LEF, Liberty for each corner, final timing report) |
-| `make signoff` | every level from RTL to GDS, `signoff run` on each, and the project's own checks; it lists each level's verdict line and fails unless every level printed SIGNOFF PASS and every step passed |
+| `make signoff` | every level from RTL to GDS, `signoff run` on each, and the project's own checks on both revisions; it lists each level's verdict line and fails unless every level printed SIGNOFF PASS and every step passed |
+| `make slice-closure`, `make top-closure` | the timing pass with the sign-off parasitics and, where it finds a miss, the repair stage and hold round on the level's routed database (`scripts/timing_closure.sh`) |
 | `make model` | cycle model, model self-checks and the bench cases in `tests/cases/` |
 | `make reset-check`, `make scan-flush`, `make flat-timing`, `make slvt-share`, `make idle-power`, `make ir-split`, `make tap-check` | the project's own checks; each has a `-fault` target that must see it fail |
 | `make handoff-copy` | the hand-off folders from results already built |

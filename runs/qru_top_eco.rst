@@ -72,8 +72,9 @@ The record failed because ``runs/signoff.csv`` still held TE1's figures. The sam
 
     SIGNOFF OPEN qru_top_eco (not signed off): 28 passed; open: lvs, levels; not applicable: antenna, rebuilt, faults, record
 
-Both open items are inherited. The LVS n-well row is the base's fault of the command, and ``levels`` is open
-because ``qru_slice_eco`` is OPEN on its cell-count goal. Every check of the top's own change passed.
+Both open items are inherited. The LVS n-well row was then held to be the base's fault of the command, and
+``levels`` is open because ``qru_slice_eco`` is OPEN on its cell-count goal. The n-well row was later traced to the
+top's tap master and closed in run T19 (see `T19 and TE4 <qru_top_t19.rst>`_). Every check of the top's own change passed.
 
 .. list-table::
    :header-rows: 1

@@ -231,4 +231,5 @@ What did not run
   route stopped on DRT-1231 in its second iteration (``Pin u_backsub.columns\[0\]$_SDFFCE_PN0P_/SI does not have
   access point``), and the retry with that net cleared was stopped in its first iteration to end the working
   session. The next session finished it; see `TE1 and TE2 <qru_top_eco.rst>`_.
-- ``make handoff-copy``: the base views of both levels are new, the top's ECO revision is not.
+- ``make handoff-copy``: at the end of this run the base views of both levels were new and the top's ECO revision's
+  were not. Run R1 later wrote all four folders afresh.

@@ -100,4 +100,5 @@ Not run
 -------
 
 ``make signoff`` as one command has not run at commits bcf9e3e or c45b1bd. The slice and its late change (S14, E7)
-were not rebuilt, since no input of theirs changed, and TE4's slice views are E7's.
+were not rebuilt. The slice's inputs are unchanged, and ECO stage 2 changed only in the block that
+``ECO_REROUTE_NEIGHBOURS`` enables, which the slice's ECO leaves unset. TE4's slice views are E7's.

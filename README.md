@@ -76,16 +76,16 @@ freeze named in the plan (section RTL freeze), the testbench and the slice's own
 coverage in CI), constraints of both levels in both modes with one shift clock per clock port at the top, scan
 chains with buffered ports on both levels, `qru_slice` to SIGNOFF PASS (runs S11 to S14), `qru_top` to SIGNOFF PASS
 (run T19: setup +18.1 ps, hold +6.4 ps, port skew 50.4 ps, clock-pin slew 51.2 ps, LVS with every n-well tapped),
-the IR split, flat timing of the hierarchy, idle power, the SLVT share, the scan flush, the tap check and the
-four-state reset check on both revisions (S14 with T19, E7 with TE4), the late changes' specification, model, cases
+the IR split, flat timing of the hierarchy, idle power, the SLVT share, the scan flush and the tap check on both
+revisions (S14 with T19, E7 with TE4), the four-state reset check on the base RTL, the late changes' specification, model, cases
 and patches, the physical ECO stages with SAT-proven reuse of base nets, the slice's late change on S12, S13 and S14
 (runs E5 to E7, no instance moved, routed clean), and the top's late change on T19 (run TE4: 40 cells added, none
 moved, routed clean in one attempt, every item of its sign-off passing but `levels`).
 
-Open (each in `signoff/pending` with its figure and cause):
-- `qru_slice_eco` adds 218 cells against its goal of 180 after three different attempts (runs E1 to E4), so it ends
-  SIGNOFF OPEN, and `qru_top_eco`, which carries it, is SIGNOFF OPEN on `levels`. The design is therefore not
-  signed off.
+Open:
+- `qru_slice_eco` adds 218 cells against its goal of 180 after three different attempts (runs E1 to E4; the one row
+  of `signoff/pending`, with its figure and cause), so it ends SIGNOFF OPEN, and `qru_top_eco`, which carries it,
+  is SIGNOFF OPEN on `levels`. The design is therefore not signed off.
 - `make signoff` as one command last ran at commit b133ec7 (run R1, record `runs/release_r1.rst`): 23 steps passed,
   every figure repeated the hand-run steps, and it ended in `not signed off`. Since then the top's tap master, the
   top's ECO stage 2 and the steps of `make signoff` changed (commits c45b1bd and bcf9e3e), and T19 and TE4 ran those

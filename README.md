@@ -92,8 +92,9 @@ Open:
   steps by hand; `make signoff` has not run at these commits.
 - `make` (the hand-off target, now with the repair stage) has not run end to end as one command; R1 wrote the same
   hand-off folders.
-- CI (`make ci`) passed from a clean clone with an empty HOME in 15.5 minutes at commit b133ec7; its run at the
-  commits above is recorded below when done.
+
+CI (`make ci`) passed from a clean clone with an empty HOME in 13.4 minutes (10 steps) at commit bcf9e3e, and in
+15.5 minutes at b133ec7 beside `make signoff`. Later commits change records and documents only.
 
 ## Tools
 

@@ -40,8 +40,8 @@ check-floorplan:
 # the repair stage on the routed database, where a timing pass with the sign-off parasitics finds a miss
 slice-closure: $(SLICE_RESULTS)/closure.done
 
-$(SLICE_RESULTS)/closure.done: $(SLICE_RESULTS)/6_final.odb
-	scripts/timing_closure.sh qru_slice
+$(SLICE_RESULTS)/closure.done $(TOP_RESULTS)/closure.done: build/%/results/closure.done: build/%/results/6_final.odb
+	scripts/timing_closure.sh $*
 	touch $@
 
 # abstract and timing views, one corner a session so that each view keeps its own delays
@@ -72,10 +72,6 @@ top:
 	$(TOP_FLOW) finish
 
 top-closure: $(TOP_RESULTS)/closure.done
-
-$(TOP_RESULTS)/closure.done: $(TOP_RESULTS)/6_final.odb
-	scripts/timing_closure.sh qru_top
-	touch $@
 
 TOP_VIEWS := build/qru_top/views
 TOP_VIEW := $(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl VIEW_STAGE=6_final VIEWS_DIR=$(CURDIR)/$(TOP_VIEWS)

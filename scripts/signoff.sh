@@ -41,22 +41,23 @@ background_after idle-power tap-check make -s tap-check
 # the top's late change, with the slice's ECO revision
 await eco-qru_slice
 step eco-qru_top make -s eco ECO_LEVEL=qru_top
+eco_top=build/qru_top_eco/results
+eco_slice=build/qru_slice_eco/results
 background eco-scan-flush make -s eco-scan-flush ECO_LEVEL=qru_top
-background_after eco-scan-flush eco-tap-check make -s tap-check TAP_CHECK_GDS=build/qru_top_eco/results/6_final.gds
-background_after eco-tap-check eco-slvt-share make -s slvt-share SLVT_SLICE_DB=build/qru_slice_eco/results/6_final.odb \
-  SLVT_TOP_DB=build/qru_top_eco/results/6_final.odb
+background_after eco-scan-flush eco-tap-check make -s tap-check TAP_CHECK_GDS=$eco_top/6_final.gds
+background_after eco-tap-check eco-slvt-share make -s slvt-share SLVT_SLICE_DB=$eco_slice/6_final.odb \
+  SLVT_TOP_DB=$eco_top/6_final.odb
 
 # the own checks of the ECO revision, on both ECO databases
 eco_flat_timing() {
   make -s flat-timing FLAT_OUT=build/flat_timing_eco \
-    FLAT_TOP_NETLIST=build/qru_top_eco/results/6_final.v FLAT_SLICE_NETLIST=build/qru_slice_eco/results/6_final.v \
-    FLAT_TOP_SPEF=build/qru_top_eco/results/6_final.spef FLAT_SLICE_SPEF=build/qru_slice_eco/results/6_final.spef
+    FLAT_TOP_NETLIST=$eco_top/6_final.v FLAT_SLICE_NETLIST=$eco_slice/6_final.v \
+    FLAT_TOP_SPEF=$eco_top/6_final.spef FLAT_SLICE_SPEF=$eco_slice/6_final.spef
 }
 eco_idle_power() {
   make -s idle-power POWER_CHECKS_DIR=build/power_checks_eco POWER_BENCH=build/eco/src/tb/qru_tb.sv \
-    POWER_TOP_NETLIST=build/qru_top_eco/results/6_final.v POWER_SLICE_NETLIST=build/qru_slice_eco/results/6_final.v \
-    POWER_TOP_SPEF=build/qru_top_eco/results/6_final.spef POWER_SLICE_SPEF=build/qru_slice_eco/results/6_final.spef \
-    POWER_SDC=build/qru_top_eco/results/6_final.sdc
+    POWER_TOP_NETLIST=$eco_top/6_final.v POWER_SLICE_NETLIST=$eco_slice/6_final.v \
+    POWER_TOP_SPEF=$eco_top/6_final.spef POWER_SLICE_SPEF=$eco_slice/6_final.spef POWER_SDC=$eco_top/6_final.sdc
 }
 background_after eco-slvt-share eco-flat-timing eco_flat_timing
 background_after eco-flat-timing eco-idle-power eco_idle_power

@@ -94,7 +94,10 @@ Only ``levels`` is open, because the slice's ECO revision that the top carries (
 Setup +22.7 ps, hold +5.9 ps, port-register skew 50 ps, clock-pin slew 51.2 ps and IR drop 1.35% pass, and LVS finds
 no untied n-well. The own checks of the ECO revision, now part of ``make signoff``, pass: flat timing (setup +22.67 ps,
 hold +31.62 ps at SS and +5.87 ps at FF, both modes), idle power 4.37% of full load, IR split (2.054% VDD,
-1.973% VSS), the scan flush (21 chains, 42 to 1,436 flops), the tap check and the SLVT share.
+1.973% VSS), the scan flush (21 chains, 42 to 1,436 flops), the tap check and the SLVT share. The same three new
+steps had first been run by hand on TE2 with E7, where they passed as well (flat timing setup +17.14 ps and hold
++5.99 ps at FF, idle power 4.37%, IR split 2.054% VDD and 1.973% VSS). The layout picture of TE4 is
+``img/qru_top_te4_routed.png``.
 
 Not run
 -------

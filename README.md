@@ -93,8 +93,8 @@ Open:
 - `make` (the hand-off target, now with the repair stage) has not run end to end as one command; R1 wrote the same
   hand-off folders.
 
-CI (`make ci`) passed from a clean clone with an empty HOME in 13.4 minutes (10 steps) at commit bcf9e3e, and in
-15.5 minutes at b133ec7 beside `make signoff`. Later commits change records and documents only.
+CI (`make ci`) passed from a clean clone with an empty HOME in 14.7 minutes (10 steps) at commit 7c80fe8 and in
+13.4 minutes at bcf9e3e. Later commits change records and documents only.
 
 ## Tools
 

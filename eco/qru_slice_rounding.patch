@@ -1,5 +1,5 @@
 diff --git a/rtl/update_lane.sv b/rtl/update_lane.sv
-index ae3acf5..31ef6ad 100644
+index ae3acf5..cc78ca5 100644
 --- a/rtl/update_lane.sv
 +++ b/rtl/update_lane.sv
 @@ -24,6 +24,15 @@ module update_lane #(
@@ -18,30 +18,34 @@ index ae3acf5..31ef6ad 100644
    logic [19:0] cosine;
    logic [19:0] sine;
    logic [19:0] negative_sine;
-@@ -173,7 +182,10 @@ module update_lane #(
+@@ -173,7 +182,11 @@ module update_lane #(
      logic        second_2;
      logic        pass_2;
      logic [19:0] bypass_2;
 +    logic [17:0] low_total;
++    logic [16:0] low_mismatch;
      logic [40:0] total_2;
 +    logic        round_guard_2;
 +    logic        round_sticky_2;
      logic [20:0] result;
  
      // operands, held for both halves of a pair
-@@ -240,14 +252,19 @@ module update_lane #(
+@@ -240,14 +253,22 @@ module update_lane #(
        end
      end
  
 +    // the routed base has no flops for total_2[17:0], so two flops keep only what rounding needs
 +    assign low_total = sum_1[17:0] + carry_1[17:0];
++    // the low 17 bits of sum_1 + carry_1 are all zero exactly when every bit's half sum equals the carry that the
++    // bits below would give it, which is then the OR of the two bits below; so the sticky bit needs no carry chain
++    assign low_mismatch = (sum_1[16:0] ^ carry_1[16:0]) ^ {sum_1[15:0] | carry_1[15:0], 1'b0};
 +
      always_ff @(posedge clk) begin
        pass_2 <= pass_1;
        bypass_2 <= bypass_1;
        total_2 <= sum_1 + carry_1;
 +      round_guard_2 <= low_total[17];
-+      round_sticky_2 <= |low_total[16:0];
++      round_sticky_2 <= |low_mismatch;
      end
  
 -    // truncate and saturate

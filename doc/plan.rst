@@ -97,6 +97,12 @@ exchange rotations stay exact, because their sums are multiples of ``2^18``.
      - ``-2^19``, OVERFLOW
      - ``-2^19``
 
+The patch computes ``s`` without a carry chain. With ``a = sum_1[16:0]`` and ``b = carry_1[16:0]``, the two words
+whose sum is ``total[16:0]``, the low 17 bits of the sum are all zero exactly when every bit's half sum ``a[i] ^ b[i]``
+equals ``a[i-1] | b[i-1]`` (0 for bit 0): while the bits below ``i`` sum to zero, the carry into bit ``i`` is the OR
+of the two bits below it, and bit ``i`` of the sum is zero exactly when its half sum equals that carry. So ``s`` is
+the OR over the 17 bits of ``(a[i] ^ b[i]) ^ (a[i-1] | b[i-1])``. The guard bit keeps the carry chain into bit 17.
+
 At the upper bound the rounded value ``2^19`` saturates, so the result is unchanged and OVERFLOW is set. At the lower
 bound the rounded value ``-2^19`` fits, so OVERFLOW is no longer set. A result of the ECO revision is therefore one
 LSB above the base result exactly when ``g & (s | l)`` holds and the rounded value fits, and OVERFLOW can differ in

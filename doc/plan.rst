@@ -644,10 +644,11 @@ tree (run S4, four multipliers) that stage had 217 ps and 364 ps of setup slack,
 The change therefore takes its guard and sticky bits from the carry-save pair ``sum_1`` and ``carry_1`` of the
 final-add stage, which the base keeps because its low 18 bits form the carry into bit 18. Bits 3:0 of ``carry_1``
 are constant zero, so ``sum_1[3:0]`` never carries and synthesis removes those four flops as well. The ECO adds
-them back, an 18-bit adder on the low bits, two flops beside ``total_2`` (the guard bit, which synthesis merges with
-``total_2[17]``, and the OR of the 17 bits below it) and an increment of ``total_2[40:18]`` ahead of the existing
-saturation in the output stage: six flops and about 100 gates a slice. This costs the base no cell. The alternative, a kept hierarchy boundary that holds ``total_2[17:0]``, would cost 18 flops
-and their adder bits in every slice and was not taken. The flow keeps 175 ps of setup at the slow corner on the
+them back, the carry into bit 17, a zero test of the 17 bits below it, two flops beside ``total_2`` (the guard bit,
+which synthesis merges with ``total_2[17]``, and the sticky bit) and an increment of ``total_2[40:18]`` ahead of the
+existing saturation in the output stage: six flops and about 100 gates a slice. This costs the base no cell. The
+alternative, a kept hierarchy boundary that holds ``total_2[17:0]``, would cost 18 flops and their adder bits in
+every slice and was not taken. The flow keeps 175 ps of setup at the slow corner on the
 clock pins of ``r_out``, ``x_out`` and ``overflow`` with a clock uncertainty of 210 ps on those pins, which only
 the flow reads (``flow/qru_slice/late_change_room.sdc``); the sign-off SDC is unchanged.
 
@@ -655,8 +656,9 @@ The second late change adds about 40 gates and two flops next to ``backsub`` and
 are about half full after placement.
 
 Applied to the routed bases, the first change took 216 cells in each slice (run E4) against the estimate of about
-100, because the copy of the patched synthesis brings its own sticky OR (64 cells), its own increment and saturation
-(64) and copies of output selects that serve a single register (57). The ECO stage reuses a net of the base only
+100, because the copy of the patched synthesis brought its own sticky OR over an 18-bit adder (64 cells), its own
+increment and saturation (64) and copies of output selects that serve a single register (57). With the sticky bit
+as a zero test without a carry chain it took 177 cells (run E10). The ECO stage reuses a net of the base only
 where a SAT proof shows it equal to the new one, so the copy stops at 37 proven base nets. The second change took 28
 cells (run TE1).
 

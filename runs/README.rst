@@ -552,6 +552,17 @@ slice's and the top's figures are sign-off's; the ECO runs' are the flow's, exce
      - 0
      - 6,699
      - `T19 and TE4 <qru_top_t19.rst>`_
+   * - E10
+     - slice ECO
+     - rounding change with the sticky bit as a carry-free zero test, on S14; 177 cells added; sign-off failed only
+       on the pending row that the cell count closed
+     - +27.4
+     - 0
+     - +6.6
+     - \-
+     - 0
+     - 6,062
+     - `E10 <qru_slice_eco.rst>`_
 
 The bench runs B1 to B5 are recorded in `RTL against the bench <rtl_bench.rst>`_.
 

@@ -388,3 +388,82 @@ ECO sign-offs. Run again after ``make eco-src``, ``signoff run signoff/qru_slice
 
 Sign-off setup is +27.0 ps and hold +9.2 ps. The cell count (218 against 180) stays the one open goal. The scan
 flush passes on E5's netlist (4 chains, 1,202 to 1,208 flops, ``make eco-scan-flush``).
+
+E10
+---
+
+E5 to E7 left the cell count at 218 against the goal of 180. Of those cells 64 were the sticky bit, which the patched
+synthesis built as an 18-bit adder on ``sum_1`` and ``carry_1`` with an OR of its 17 low sum bits. Two further causes
+were read in E7's stage 2 on run S14's base. A two-pin cut-over at the output selects, tried as a trial of stage 2,
+found only three endpoints (``x_out`` bits 4, 9 and 10) whose whole new cone cost 3 to 5 cells, and no pair of pins
+cheaper than that copy, so it was not kept. The other 40 output registers already took one cut each.
+
+The patch now computes the sticky bit as a zero test without a carry chain (doc/plan.rst, Rounding in the ECO
+revision), which gives the same function. The trial of stage 2 with it on S14's base added 177 cells, and commit
+d0b722f made it the change. Run E10 is that commit's ``make eco ECO_LEVEL=qru_slice`` on run S14's base, on 4 threads,
+beside the slice's flow of the release run::
+
+    eco: 47 changed endpoints proven equal to the new netlist
+    eco: all 5402 endpoints match the new netlist in simulation
+    eco: 3 base gates kept and rewired, 35 base pins cut over to copies
+    eco: 25 nets of the base reused; proofs of candidates: 64 proven, 9 differ, 0 undecided
+    eco: 177 cells added (6 registers, 5 by repair), 41 gates swept, 0 registers removed, 0 unused copies dropped
+    eco: 0 of 47178 base instances moved (limit 471)
+    eco: 269 nets to route
+
+The new synthesis also built the output selects differently. In the trial, 17 of the 20 ``x_out`` registers needed
+no new cell beside their cut (E7: 4). The detailed router ended with no violation after five iterations (795, 124,
+133, 2, 0), and stage 5 found no slew miss to split. The whole ECO took 34.7 minutes. Slack with the flow's SDC, one corner a
+session (``make eco-report``; the changed registers carry the 175 ps kept in the flow):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 17 17 18 18
+
+   * - Figure (ps)
+     - S14, SS
+     - E10, SS
+     - S14, FF
+     - E10, FF
+   * - setup into the changed and new registers, sign-off uncertainty
+     - 194.2
+     - 174.3
+     - 390.5
+     - 379.8
+   * - hold into the changed and new registers
+     - 73.7
+     - 73.7
+     - 23.4
+     - 22.9
+   * - worst setup of the design, flow SDC
+     - 19.2
+     - -0.7
+     - 196.9
+     - 196.8
+   * - worst hold of the design
+     - 33.7
+     - 31.6
+     - 9.4
+     - 6.6
+
+The output stage keeps 174.3 ps at SS after the change, 0.7 ps less than the 175 ps kept in the base for it (E5 kept
+180.0 ps). The design's worst setup with the flow's SDC is that stage, and its sign-off figure is +27.4 ps.
+
+``signoff run signoff/qru_slice_eco.toml -j 4`` on E10 (18.9 minutes), with ``signoff/pending`` still holding the
+cell-count row::
+
+    PASS  frozen       6 of 6 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  mutants      2 of 2 items passed
+    FAIL  goals        3 of 4 items passed, 0 s
+            fail pending/cells_added: nothing fails under the pending row qru_slice_eco:goals:cells_added: remove the row
+    SIGNOFF FAIL qru_slice_eco (not signed off): 29 passed; failed: goals; not applicable: antenna, rebuilt, levels, faults
+
+The sign-off counts 177 cells added. Every other check passed (setup +27.4 ps, hold +6.6 ps), and the scan flush
+passes on E10's netlist (``make eco-scan-flush``). The row was removed (commit 6363fef), so that nothing stays in
+``signoff/pending``. E10's sign-off was not run again after that; the release run's own build of the change is the
+record of its verdict.
+
+.. image:: img/qru_slice_e10_routed.png
+   :width: 600

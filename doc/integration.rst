@@ -135,9 +135,10 @@ timing report. All are built from the repository and none is committed.
 Sign-off status
 ---------------
 
-Both levels of the base revision are signed off: ``qru_slice`` in runs S11 to S14 and ``qru_top`` in run T19, each
-with SIGNOFF PASS. The ECO revision is not, so neither is the block as delivered. The table gives what is not signed
-off and why; every figure and cause is kept in ``signoff/pending`` and the README.
+Both levels of the base revision are signed off: ``qru_slice`` in runs S11 to S14 and in ``make signoff`` run R2
+(build S16), and ``qru_top`` in run T19, each with SIGNOFF PASS. The slice's ECO revision is signed off in run R2
+(build E11: SIGNOFF PASS, 177 cells added, none moved). The top's ECO revision is not, so neither is the block as
+delivered.
 
 .. list-table::
    :header-rows: 1
@@ -146,14 +147,11 @@ off and why; every figure and cause is kept in ``signoff/pending`` and the READM
    * - Level
      - Not signed off
      - Reason
-   * - ``qru_slice``, ECO revision
-     - added cells against the goal of 180
-     - 218 added for the rounding change (runs E5 to E7); the function, ports and timing of the revision are signed off
-       otherwise
    * - ``qru_top``, ECO revision
-     - the slice's ECO revision that it carries
-     - built on the base of run T19 (run TE4), whose own items all pass; it is open because ``qru_slice_eco`` is
-       open on its added cells
+     - the whole level on the slice's present ECO revision
+     - not yet built on it. Its last build (run TE4, on T19 with the slice's earlier ECO revision E7) passed every
+       item of its sign-off but ``levels``, which was open because E7 was open on its added cells
 
-The ECO revision of the top keeps the base's timing (setup +22.7 ps at SS, hold +5.9 ps at FF, port-register skew
-50.0 ps in run TE4).
+The top's last ECO build kept the base's timing (setup +22.7 ps at SS, hold +5.9 ps at FF, port-register skew
+50.0 ps in run TE4). The slice's ECO revision keeps setup +27.4 ps and hold +6.6 ps (run E11), with 174.3 ps at SS
+on the update lane's output stage.

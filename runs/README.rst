@@ -4,7 +4,7 @@ Runs
 Every run that decided something is listed here. Slack is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and
 35 ps setup uncertainty, hold at the fast corner with 8 ps. Area is standard-cell area without taps. A dash means
 the run did not reach that figure. DRC is the detailed router's violation count at its last iteration. From run S9 the
-slice's and the top's figures are sign-off's; the ECO runs' are the flow's, except those of E7, E8 and TE1 to TE4, which are sign-off's.
+slice's and the top's figures are sign-off's; the ECO runs' are the flow's, except those of E7, E8, E10, E11 and TE1 to TE4, which are sign-off's.
 
 .. list-table::
    :header-rows: 1
@@ -563,6 +563,26 @@ slice's and the top's figures are sign-off's; the ECO runs' are the flow's, exce
      - 0
      - 6,062
      - `E10 <qru_slice_eco.rst>`_
+   * - S16
+     - slice
+     - R2, ``make signoff`` from a clean checkout of 297eb74: GDS, repair stage, sign-off (SIGNOFF PASS, as S14)
+     - +27.8
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 6,047
+     - `R2 <release_r2.rst>`_
+   * - E11
+     - slice ECO
+     - R2: rounding change on S16 (SIGNOFF PASS, 177 cells added, as E10)
+     - +27.4
+     - 0
+     - +6.6
+     - \-
+     - 0
+     - 6,062
+     - `R2 <release_r2.rst>`_
 
 The bench runs B1 to B5 are recorded in `RTL against the bench <rtl_bench.rst>`_.
 

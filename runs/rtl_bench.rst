@@ -142,9 +142,9 @@ SPILL or SOLVE set, and ``collide`` ends with a CLEAR after its 128-column SOLVE
 Equivalent mutants
 ~~~~~~~~~~~~~~~~~~
 
-These four were tried on copies of the RTL with the change made by hand, with the eleven runs and the slice's own
-bench, and no run failed. None changes a value at a port or register that the interface or the slice's ports
-table names.
+The first four below were tried on copies of the RTL with the change made by hand, with the eleven runs and the
+slice's own bench, and no run failed. None changes a value at a port or register that the interface or the slice's
+ports table names.
 
 .. list-table::
    :header-rows: 1
@@ -173,6 +173,11 @@ table names.
      - In pass ``p`` slice 3 receives every ROTATE row at column ``4p + 3``, which it rotates, and every LOAD row
        that reaches it is its own. Its bypass therefore carries only CLEAR and FLUSH beats, whose entry the
        scheduler does not read. A probe saw 80 such beats in four runs and no other.
+   * - slice 23 (R2's S16 and E11, numbered 24 in E11's draw), bit 11 of ``diagonal_shifted`` stuck at 1 in the
+       compare that gives ``overflow_next``
+     - The compare ``diagonal_shifted > 22'(ENTRY_MAX)`` with ``ENTRY_MAX`` = 0x7ffff is true exactly when one of
+       bits 21 to 19 is set, so bit 11 never changes it. Sign-off runs S12 to S14 reported 30 of 30 on the same RTL;
+       R2 reported this mutant as a survivor (29 of 30), and no run or probe was made for it.
 
 .. list-table::
    :header-rows: 1

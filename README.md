@@ -14,15 +14,15 @@ M5 straps green.
 ## Targets
 
 Figures come from the runs named, at the commit given (the commit of the sign-off run, or of the flow for a flow
-figure). `qru_slice` is signed off: runs S11 (commit d99bea2), S12 (e9138eb), S13 (4ec7721) and S14 (4c619d3), each
-from an empty build folder and the last three on new machines, all ended in SIGNOFF PASS with the same figures.
-`qru_top` is signed off by run T19 (commit bcf9e3e: the flow on S14's views with the slices' tap master, the repair
-stage and a hold round on the routed database), which ended in SIGNOFF PASS with 29 checks passed. Its timing,
-clock, IR and area figures equal those of run T17H (commit 6f05abf), whose only open item was the LVS n-well row that
-the tap master closed. The design as a whole is not signed off, because the ECO revision is not. `qru_slice_eco`
-(runs E5 to E7) ended in SIGNOFF OPEN on its cell-count goal alone, and `qru_top_eco` (run TE4 on T19, commit
-c45b1bd's ECO stages) in SIGNOFF OPEN on `levels` alone, since the slice's ECO revision that it carries is OPEN.
-Every miss stands in `signoff/pending` with its figure and cause.
+figure). Commit 297eb74 is the candidate for release 1.0. Run R2 (`runs/release_r2.rst`) is `make signoff` from a
+clean clone of it. It gave SIGNOFF PASS on `qru_slice` (build S16) and on `qru_slice_eco` (build E11), each with the
+figures of the hand-run builds S14 and E10 to the last digit, and did not reach the top's sign-off (see Status).
+`qru_slice` is also signed off by runs S11 to S14 (commits d99bea2 to 4c619d3), and `qru_top` by run T19 (commit
+bcf9e3e: the flow on S14's views with the slices' tap master, the repair stage and a hold round on the routed
+database, 29 checks passed). `qru_top_eco` has not been built on the slice's present ECO revision. Its last build,
+TE4 on T19, carried the slice's earlier revision E7 and ended in SIGNOFF OPEN on `levels` alone, because E7 was OPEN
+on its cell count. The design is therefore not signed off, and release 1.0 has not been made. `signoff/pending` is
+empty.
 
 | Target | Bound | Measured | Run | Commit |
 |---|---|---|---|---|
@@ -41,7 +41,7 @@ Every miss stands in `signoff/pending` with its figure and cause.
 | `qru_slice` plain channel between B and C | at most 12 um | 2.18 um, no cells | S10 | 78b6a23 |
 | `qru_slice` SLVT share | at most 25% | 0.42% | S12 | e9138eb |
 | `qru_slice` cells at synthesis | 75,000 ceiling (1.5 times the 50,000 cells setting) | 40,847 (37,577 logic cells) | S12 | e9138eb |
-| `qru_slice` coverage and mutants | 90% lines and branches; 85% and 70% of mutants | 99.2%, 98.3%; 30 of 30, 17 of 20 | S12 | e9138eb |
+| `qru_slice` coverage and mutants | 90% lines and branches; 85% and 70% of mutants | 99.2%, 98.3%; 30 of 30, 17 of 20 (R2's S16: 29 of 30, the survivor equivalent by reading) | S12 | e9138eb |
 | `qru_slice` power on the workload | reported | 27.8 mW | S12 | e9138eb |
 | `qru_top` sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | T19 | bcf9e3e |
 | `qru_top` setup at SS, routed | met | +18.1 ps | T19 (T17H the same) | bcf9e3e |
@@ -54,47 +54,55 @@ Every miss stands in `signoff/pending` with its figure and cause.
 | `qru_top` DRC, routing and LVS | clean | DRC deck clean, router 0 violations, LVS clean with every n-well tapped | T19 | bcf9e3e |
 | `qru_top` cells at synthesis | 48,000 ceiling (1.5 times the 32,000 cells setting) | 42,130 (38,318 logic cells) | T14 | a1a7b68 |
 | `qru_top` SLVT share | at most 25% | 1.67% | T19 | bcf9e3e |
-| IR split, slice plus top, per rail | at most 3% | 2.05% VDD, 1.97% VSS (ECO revision E7 and TE4 the same) | S14, T19 | bcf9e3e |
-| Flat timing of the hierarchy | met | met: setup +18.1 ps, hold +31.4 ps at SS and +6.4 ps at FF, both modes; ECO revision setup +22.7 ps, hold +5.9 ps at FF | S14, T19; E7, TE4 | bcf9e3e |
-| Idle standard-cell power | at most 15% of full load | 4.40% (2.78 mW idle, 63.3 mW on the workload, SRAMs left out); ECO revision 4.37% | S14, T19; E7, TE4 | bcf9e3e |
+| IR split, slice plus top, per rail | at most 3% | 2.05% VDD, 1.97% VSS (earlier ECO revision, E7 with TE4, the same) | S14, T19 | bcf9e3e |
+| Flat timing of the hierarchy | met | met: setup +18.1 ps, hold +31.4 ps at SS and +6.4 ps at FF, both modes; earlier ECO revision setup +22.7 ps, hold +5.9 ps at FF | S14, T19; E7, TE4 | bcf9e3e |
+| Idle standard-cell power | at most 15% of full load | 4.40% (2.78 mW idle, 63.3 mW on the workload, SRAMs left out); earlier ECO revision 4.37% | S14, T19; E7, TE4 | bcf9e3e |
 | N-well taps in the merged top GDS (own check) | every n-well tapped | pass (2,154 n-wells), TE4's GDS too | T19, TE4 | bcf9e3e |
 | Four-state reset | no unknown control output | 4 of 4 runs pass | own check | 4c619d3 |
 | Scan flush | every chain | 4 slice and 21 top chains pass (lengths 42 to 1,433); TE4's netlist too (42 to 1,436) | S14, T19, TE4 | bcf9e3e |
-| ECO slice: rounding change, instances moved | at most 1% (471) | 0 | E5 | e9138eb |
-| ECO slice: cells added | about 120 gates (goal at most 180) | 218 (6 registers), 41 swept | E5 | e9138eb |
-| ECO slice: setup kept on the lane's output stage | at least 175 ps at SS | 194.2 ps before the change, 180.0 ps after | S12, E5 | e9138eb |
-| ECO slice: sign-off | SIGNOFF PASS | SIGNOFF OPEN, only the cell-count goal open (setup +27.0 ps, hold +9.2 ps) | E7 (E5 and E6 the same) | 4c619d3 |
-| ECO slice: scan flush | every chain | 4 chains pass (1,202 to 1,208 flops) | E5 | e9138eb |
+| ECO slice: rounding change, instances moved | at most 1% (471) | 0 | E10, E11 | 297eb74 |
+| ECO slice: cells added | about 120 gates (goal at most 180) | 177 (6 registers, 5 of them repair buffers), 41 swept | E10, E11 | 297eb74 |
+| ECO slice: setup on the lane's output stage | at least 175 ps at SS in the base, measured after the change | 194.2 ps in the base, 174.3 ps after the change | S14, E10 (E11 the same) | 297eb74 |
+| ECO slice: sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (setup +27.4 ps, hold +6.6 ps, cell area 6,062 um2) | E11 in R2 | 297eb74 |
+| ECO slice: scan flush | every chain | 4 chains pass (1,202 to 1,208 flops) | E11 in R2 | 297eb74 |
 | ECO top: tiny-diagonal change on T19, instances moved | at most 1% (534) | 0 | TE4 | bcf9e3e |
 | ECO top: cells added | about 40 gates and two flops (goal at most 63) | 40 (4 registers, 12 of them repair buffers), 8 swept | TE4 | bcf9e3e |
-| ECO top: sign-off | SIGNOFF PASS | SIGNOFF OPEN on `levels` alone (the slice's ECO revision OPEN); setup +22.7 ps, hold +5.9 ps, port skew 50.0 ps, frozen clock tree kept, LVS clean | TE4 | bcf9e3e |
+| ECO top: sign-off | SIGNOFF PASS | not run on the slice's present ECO revision; with E7's slice, SIGNOFF OPEN on `levels` alone (E7 OPEN on its cell count); setup +22.7 ps, hold +5.9 ps, port skew 50.0 ps, frozen clock tree kept, LVS clean | TE4 | bcf9e3e |
 
 ## Status
 
 Closed: the specification, the reference model, the RTL of both levels at full size with the changes since its
 freeze named in the plan (section RTL freeze), the testbench and the slice's own bench (all runs pass, mutants and
 coverage in CI), constraints of both levels in both modes with one shift clock per clock port at the top, scan
-chains with buffered ports on both levels, `qru_slice` to SIGNOFF PASS (runs S11 to S14), `qru_top` to SIGNOFF PASS
-(run T19: setup +18.1 ps, hold +6.4 ps, port skew 50.4 ps, clock-pin slew 51.2 ps, LVS with every n-well tapped),
-the IR split, flat timing of the hierarchy, idle power, the SLVT share, the scan flush and the tap check on both
-revisions (S14 with T19, E7 with TE4), the four-state reset check on the base RTL, the late changes' specification, model, cases
-and patches, the physical ECO stages with SAT-proven reuse of base nets, the slice's late change on S12, S13 and S14
-(runs E5 to E7, no instance moved, routed clean), and the top's late change on T19 (run TE4: 40 cells added, none
-moved, routed clean in one attempt, every item of its sign-off passing but `levels`).
+chains with buffered ports on both levels, `qru_slice` to SIGNOFF PASS (runs S11 to S14, and S16 in R2), `qru_top`
+to SIGNOFF PASS (run T19: setup +18.1 ps, hold +6.4 ps, port skew 50.4 ps, clock-pin slew 51.2 ps, LVS with every
+n-well tapped), the IR split, flat timing of the hierarchy, idle power, the SLVT share, the scan flush and the tap
+check on the base revision (S14 with T19) and on the earlier ECO revision (E7 with TE4), the four-state reset check
+on the base RTL, the late changes' specification, model, cases and patches, the physical ECO stages with SAT-proven
+reuse of base nets, the slice's late change to SIGNOFF PASS (177 cells added against the goal of 180, none moved,
+routed clean: run E10 by hand and E11 in R2), and the top's late change on T19 with E7's slice (run TE4: 40 cells
+added, none moved, routed clean in one attempt, every item of its sign-off passing but `levels`).
 
 Open:
-- `qru_slice_eco` adds 218 cells against its goal of 180 after three different attempts (runs E1 to E4; the one row
-  of `signoff/pending`, with its figure and cause), so it ends SIGNOFF OPEN, and `qru_top_eco`, which carries it,
-  is SIGNOFF OPEN on `levels`. The design is therefore not signed off.
-- `make signoff` as one command last ran at commit b133ec7 (run R1, record `runs/release_r1.rst`): 23 steps passed,
-  every figure repeated the hand-run steps, and it ended in `not signed off`. Since then the top's tap master, the
-  top's ECO stage 2 and the steps of `make signoff` changed (commits c45b1bd and bcf9e3e), and T19 and TE4 ran those
-  steps by hand; `make signoff` has not run at these commits.
-- `make` (the hand-off target, now with the repair stage) has not run end to end as one command; R1 wrote the same
-  hand-off folders.
+- `qru_top_eco` on the slice's present ECO revision: `make signoff` builds it after the top's repair stage, and R2
+  did not get that far (below). Until a run gives it SIGNOFF PASS, with flat timing, idle power and the IR split of
+  that revision, the design is not signed off.
+- `make signoff` as one command has completed only at commit b133ec7 (run R1, 6.1 hours, every step passed, ended
+  in `not signed off` on the rows since closed). R2 at commit 297eb74 ran on a machine that took the slice's flow in
+  81 minutes against R1's 44, and at the pace of its completed steps the whole run would take about 10 hours there. R2's state is in its record.
+- `make` (the hand-off target) has not run end to end as one command. `make signoff` ends with the same hand-off
+  copy (`make handoff-copy`), which R1 wrote for both revisions.
+- After the slice's late change the lane's output stage keeps 174.3 ps of setup at SS, 0.7 ps less than the 175 ps
+  that the base kept for it (runs E10 and E11). The ECO revision's sign-off setup is met at +27.4 ps.
+- Weaknesses of the scripts, found by reading and not changed since the release candidate: the repair stage's first
+  round repairs hold while its own clock moves are still unrouted, so a hold round follows it (15 endpoints up to
+  7.5 ps in run T17R); `net_driver` is written three times, returning the driving instance in
+  `flow/scripts/port_skew_repair.tcl` and `flow/scripts/clock_latency_trim.tcl` and its pin in
+  `flow/scripts/net_ends.tcl`; and inside `make signoff` the top's flow shares the machine with the slice's sign-off
+  and late change (about 20 threads on 15 cores), which made it a third slower in R1.
 
-CI (`make ci`) passed from a clean clone with an empty HOME in 14.7 minutes (10 steps) at commit 7c80fe8 and in
-13.4 minutes at bcf9e3e. Later commits change records and documents only.
+CI (`make ci`) passed from a clean clone with an empty HOME in 14.7 minutes (10 steps) at commit 7c80fe8, in
+13.4 minutes at bcf9e3e and in 14.0 minutes at 297eb74.
 
 ## Tools
 

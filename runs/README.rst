@@ -583,6 +583,16 @@ slice's and the top's figures are sign-off's; the ECO runs' are the flow's, exce
      - 0
      - 6,062
      - `R2 <release_r2.rst>`_
+   * - T20
+     - top
+     - R2: GDS, repair stage and hold round's placement as T19; stopped during the hold round's route
+     - \-
+     - \-
+     - \-
+     - 0
+     - 0
+     - \-
+     - `R2 <release_r2.rst>`_
 
 The bench runs B1 to B5 are recorded in `RTL against the bench <rtl_bench.rst>`_.
 

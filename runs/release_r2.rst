@@ -43,6 +43,10 @@ so that the top's flow, which the rest waits for, kept its 12 threads. That chan
    * - top, flow to GDS (T20)
      - 128.0 min
      - 0 router violations
+   * - top, timing pass, repair stage, second pass and hold round
+     - stopped after 141 min
+     - moves as T19; stopped during the hold round's route
+
 Slice
 -----
 
@@ -108,6 +112,8 @@ not count for mutants, and the draws fell from 29 of 30 and 17 of 20 to 28 of 30
 14. Two of the survivors at a release are caught only by the slice's own bench (the inverted root clock, 12, and the
 inverted reset term of the root gate's enable, 99). The other four (24, 92, 104 and 109) are those that
 ``runs/rtl_bench.rst`` reads as equivalent.
+``signoff run signoff/qru_slice.toml --release -j 4`` on S16 (34 minutes, same priority) gave SIGNOFF PASS with the
+figures above.
 
 Top
 ---
@@ -120,5 +126,22 @@ round made the same moves as T19 and R1::
     routed_repair: 79 cells added or resized, 42 nets cleared
     routed_repair: 479 cells added or resized, 581 nets cleared
 
-R2 was in the top's repair stage, 5.6 hours after its start, when this record was last written. The top's views,
-sign-off and late change, and the own checks of both revisions, had not run.
+The slew check before the split round found nothing, the timing pass after the stage found a hold miss, and the
+hold round placed the same 44 and 4 buffers as T19 and R1::
+
+    routed_repair: slew before the split round: met
+    timing-closure: qru_top hold: miss after the repair stage
+    routed_repair: 44 cells added or resized, 0 nets cleared
+    routed_repair: 4 cells added or resized, 0 nets cleared
+
+R2 was stopped by hand 7.0 hours after its start, during the hold round's incremental route, because the rest of the
+run could not end while the machine was still available. The top's views, sign-off and late change, the project's
+own checks on the top and on the ECO revision, and the hand-off copy did not run. At R1's proportions, the remaining
+steps would have taken three to four more hours on this machine.
+
+Not run
+-------
+
+``qru_top`` and ``qru_top_eco`` were not signed off in R2, and nothing of T20 was kept. Every step that R2 did
+complete repeated the hand-run builds S14 and E10 figure for figure and T19's repair moves, and the layout pictures
+of S16 and E11 are byte for byte ``img/qru_slice_routed.png`` and ``img/qru_slice_e10_routed.png``.

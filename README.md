@@ -16,13 +16,13 @@ M5 straps green.
 Figures come from the runs named, at the commit given (the commit of the sign-off run, or of the flow for a flow
 figure). Commit 297eb74 is the candidate for release 1.0. Run R2 (`runs/release_r2.rst`) is `make signoff` from a
 clean clone of it. It gave SIGNOFF PASS on `qru_slice` (build S16) and on `qru_slice_eco` (build E11), each with the
-figures of the hand-run builds S14 and E10 to the last digit, and did not reach the top's sign-off (see Status).
-`qru_slice` is also signed off by runs S11 to S14 (commits d99bea2 to 4c619d3), and `qru_top` by run T19 (commit
-bcf9e3e: the flow on S14's views with the slices' tap master, the repair stage and a hold round on the routed
-database, 29 checks passed). `qru_top_eco` has not been built on the slice's present ECO revision. Its last build,
-TE4 on T19, carried the slice's earlier revision E7 and ended in SIGNOFF OPEN on `levels` alone, because E7 was OPEN
-on its cell count. The design is therefore not signed off, and release 1.0 has not been made. `signoff/pending` is
-empty.
+figures of the hand-run builds S14 and E10 to the last digit and again with `signoff run --release`, and did not
+reach the top's sign-off (see Status). `qru_slice` is also signed off by runs S11 to S14 (commits d99bea2 to
+4c619d3), and `qru_top` by run T19 (commit bcf9e3e: the flow on S14's views with the slices' tap master, the repair
+stage and a hold round on the routed database, 29 checks passed). `qru_top_eco` has not been built on the slice's
+present ECO revision. Its last build, TE4 on T19, carried the slice's earlier revision E7 and ended in SIGNOFF OPEN
+on `levels` alone, because E7 was OPEN on its cell count. The design is therefore not signed off, and release 1.0
+has not been made. `signoff/pending` is empty.
 
 | Target | Bound | Measured | Run | Commit |
 |---|---|---|---|---|
@@ -87,9 +87,10 @@ Open:
 - `qru_top_eco` on the slice's present ECO revision: `make signoff` builds it after the top's repair stage, and R2
   did not get that far (below). Until a run gives it SIGNOFF PASS, with flat timing, idle power and the IR split of
   that revision, the design is not signed off.
-- `make signoff` as one command has completed only at commit b133ec7 (run R1, 6.1 hours, every step passed, ended
-  in `not signed off` on the rows since closed). R2 at commit 297eb74 ran on a machine that took the slice's flow in
-  81 minutes against R1's 44, and at the pace of its completed steps the whole run would take about 10 hours there. R2's state is in its record.
+- `make signoff` as one command has completed only at commit b133ec7 (run R1, 6.1 hours, every step passed, ended in
+  `not signed off` on the rows since closed). R2 at commit 297eb74 ran on a machine that took the slice's flow in 81
+  minutes against R1's 44, and at the pace of its completed steps the whole run would take about 10 hours there.
+  R2's state is in its record.
 - `make` (the hand-off target) has not run end to end as one command. `make signoff` ends with the same hand-off
   copy (`make handoff-copy`), which R1 wrote for both revisions.
 - After the slice's late change the lane's output stage keeps 174.3 ps of setup at SS, 0.7 ps less than the 175 ps

@@ -112,6 +112,7 @@ not count for mutants, and the draws fell from 29 of 30 and 17 of 20 to 28 of 30
 14. Two of the survivors at a release are caught only by the slice's own bench (the inverted root clock, 12, and the
 inverted reset term of the root gate's enable, 99). The other four (24, 92, 104 and 109) are those that
 ``runs/rtl_bench.rst`` reads as equivalent.
+
 ``signoff run signoff/qru_slice.toml --release -j 4`` on S16 (34 minutes, same priority) gave SIGNOFF PASS with the
 figures above.
 

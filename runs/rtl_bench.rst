@@ -176,8 +176,8 @@ ports table names.
    * - slice 23 (R2's S16 and E11, numbered 24 in E11's draw), bit 11 of ``diagonal_shifted`` stuck at 1 in the
        compare that gives ``overflow_next``
      - The compare ``diagonal_shifted > 22'(ENTRY_MAX)`` with ``ENTRY_MAX`` = 0x7ffff is true exactly when one of
-       bits 21 to 19 is set, so bit 11 never changes it. Sign-off runs S12 to S14 reported 30 of 30 on the same RTL;
-       R2 reported this mutant as a survivor (29 of 30), and no run or probe was made for it.
+       bits 21 to 19 is set, so bit 11 never changes it. Sign-off run S12 reported 30 of 30 on the same RTL; R2
+       reported this mutant as a survivor (29 of 30), and no run or probe was made for it.
 
 .. list-table::
    :header-rows: 1

@@ -80,7 +80,7 @@ n-well tapped), the IR split, flat timing of the hierarchy, idle power, the SLVT
 check on the base revision (S14 with T19) and on the earlier ECO revision (E7 with TE4), the four-state reset check
 on the base RTL, the late changes' specification, model, cases and patches, the physical ECO stages with SAT-proven
 reuse of base nets, the slice's late change to SIGNOFF PASS (177 cells added against the goal of 180, none moved,
-routed clean: run E10 by hand and E11 in R2), and the top's late change on T19 with E7's slice (run TE4: 40 cells
+routed clean in run E10 by hand and in E11, signed off in E11 in R2), and the top's late change on T19 with E7's slice (run TE4: 40 cells
 added, none moved, routed clean in one attempt, every item of its sign-off passing but `levels`).
 
 Open:

@@ -80,8 +80,9 @@ n-well tapped), the IR split, flat timing of the hierarchy, idle power, the SLVT
 check on the base revision (S14 with T19) and on the earlier ECO revision (E7 with TE4), the four-state reset check
 on the base RTL, the late changes' specification, model, cases and patches, the physical ECO stages with SAT-proven
 reuse of base nets, the slice's late change to SIGNOFF PASS (177 cells added against the goal of 180, none moved,
-routed clean in run E10 by hand and in E11, signed off in E11 in R2), and the top's late change on T19 with E7's slice (run TE4: 40 cells
-added, none moved, routed clean in one attempt, every item of its sign-off passing but `levels`).
+routed clean in run E10 by hand and in E11, signed off in E11 in R2), and the top's late change on T19 with E7's
+slice (run TE4: 40 cells added, none moved, routed clean in one attempt, every item of its sign-off passing but
+`levels`).
 
 Open:
 - `qru_top_eco` on the slice's present ECO revision: `make signoff` builds it after the top's repair stage, and R2
@@ -103,7 +104,8 @@ Open:
   and late change (about 20 threads on 15 cores), which made it a third slower in R1.
 
 CI (`make ci`) passed from a clean clone with an empty HOME in 14.7 minutes (10 steps) at commit 7c80fe8, in
-13.4 minutes at bcf9e3e and in 14.0 minutes at 297eb74.
+13.4 minutes at bcf9e3e and in 14.0 minutes at 297eb74. At 2a63a26 it passed in 23.8 minutes on R2's slower
+machine, over its 20-minute aim there.
 
 ## Tools
 

@@ -50,7 +50,8 @@
       "+test=arith",
       "+test=collide",
       "+test=queue",
-      "+test=random"
+      "+test=random",
+      "+test=slots"
     ]
   },
   "spec": "doc/interface.rst",

@@ -334,6 +334,7 @@ class QruModel:
         self.rows = deque()
         self.row_input.reset()
         self.pending = None
+        self.batch_rows = self.registers[BATCH_ROWS]
 
     def apb_reset(self):
         pass
@@ -394,6 +395,8 @@ class QruModel:
         if self.pending is not None or bits == 0 or bits & (bits - 1):
             self.registers[ERRORS] |= COMMAND
             return []
+        # a command keeps the batch size it started with while it waits for rows
+        self.batch_rows = self.registers[BATCH_ROWS]
         return self._run(bits)
 
     def _end(self):
@@ -416,7 +419,7 @@ class QruModel:
             return []
 
         if command in (UPDATE, LOAD):
-            count = self.registers[BATCH_ROWS]
+            count = self.batch_rows
             if not 1 <= count <= 8:
                 self.registers[ERRORS] |= COMMAND
                 self._end()

@@ -65,8 +65,9 @@ module apb_bridge (
     .q     (irq_sync)
   );
 
-  assign irq_done = irq_sync & preset_sync_n;
-  assign apb_pready = pready & preset_sync_n;
+  // both registers, cleared at the first rising edge of pclk after preset_n falls
+  assign irq_done = irq_sync;
+  assign apb_pready = pready;
 
   assign index = apb_paddr[5:2];
   assign mapped = (apb_paddr[11:6] == 6'd0) & (index <= INDEX_LAST);

@@ -32,6 +32,12 @@ module row_input (
   logic         push;
   logic         pop;
   logic [1:0]   skid_count_next;
+  logic         boundary;
+  logic         boundary_next;
+  logic         push_start;
+  logic [1:0]   starts;
+  logic [4:0]   free_count;
+  logic         room;
 
   logic        in_row;
   logic        skipping;
@@ -103,18 +109,38 @@ module row_input (
     end
   end
 
-  // skid buffer on the free clock, because an enable taken from row_in_valid would reach the root gate after the clock
-  assign row_in_ready = ready & reset_sync_n;
-  assign push = row_in_valid & row_in_ready;
+  // skid buffer on the free clock, because an enable taken from row_in_valid would reach the root gate after the clock.
+  // row_in_ready is a register: the synchronizer output clears it at the first rising edge after rst_n falls
+  assign row_in_ready = ready;
+  assign push = row_in_valid & ready;
   assign skid_count_next = skid_count + {1'b0, push} - {1'b0, pop};
 
+  // a beat starts a row after reset, after CLEAR and after every beat with the last flag. starts counts the row starts
+  // in the skid buffer and the stage that hold no slot yet, and ready stays low ahead of a row start unless a slot is
+  // free for it beside them. a slot taken this cycle lowers free_count and starts alike, so only releases and dropped
+  // starts, which can only add room, are left for the next cycle
+  assign boundary_next = push ? row_in_data[127] : boundary;
+  assign push_start = push & boundary;
+  assign room = ({1'b0, starts} + {2'd0, push_start}) < {1'b0, free_count};
+
+  always_comb begin
+    free_count = 5'd0;
+    for (int slot = 0; slot < 20; slot++) begin
+      free_count = free_count + {4'd0, ~used[slot]};
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (!rst_n || clear_rows) begin
+    if (!rst_n || !reset_sync_n || clear_rows) begin
       skid_count <= 2'd0;
       ready <= 1'b0;
+      boundary <= 1'b1;
+      starts <= 2'd0;
     end else begin
       skid_count <= skid_count_next;
-      ready <= (skid_count_next != 2'd2);
+      ready <= (skid_count_next != 2'd2) & (~boundary_next | room);
+      boundary <= boundary_next;
+      starts <= starts + {1'b0, push_start} - {1'b0, stage_advance & stage_first};
     end
   end
 

@@ -52,6 +52,7 @@ module row_output (
   logic [4:0]  request_first_word;
   logic        request_issue;
   logic        request_row_end;
+  logic [6:0]  spill_last_held;
 
   // response cursor, one cycle behind the slices
   logic        response_valid;
@@ -156,7 +157,7 @@ module row_output (
       for (int slice = 0; slice < 4; slice++) begin
         read_request_valid[slice] <= request_issue & (request_row[1:0] == slice[1:0]);
       end
-      if (request_issue && request_row_end && request_row == spill_last) begin
+      if (request_issue && request_row_end && request_row == spill_last_held) begin
         request_active <= 1'b0;
       end
     end
@@ -166,6 +167,7 @@ module row_output (
   always_ff @(posedge gated_clk) begin
     if (state == IDLE) begin
       request_row <= spill_first;
+      spill_last_held <= spill_last;
       request_word <= sixth(spill_first);
       request_first_word <= sixth(spill_first);
       request_offset <= 3'(spill_first - 7'(sixth(spill_first)) * 7'd6);
@@ -251,7 +253,7 @@ module row_output (
       end
       flush_pending <= response_valid & (response_word == 5'd21) & response_flush;
       if (response_row_end) begin
-        if (response_row == spill_last) begin
+        if (response_row == spill_last_held) begin
           response_active <= 1'b0;
         end
         response_row <= response_row + 7'd1;
@@ -277,8 +279,9 @@ module row_output (
   assign port_take = port_valid & row_out_ready;
   assign port_load = ~port_valid | row_out_ready;
 
+  // the synchronizer output clears the port at the first rising edge after rst_n falls
   always_ff @(posedge gated_clk) begin
-    if (!rst_n) begin
+    if (!rst_n || !reset_sync_n) begin
       port_valid <= 1'b0;
       skid_valid <= 1'b0;
     end else if (port_load) begin
@@ -302,6 +305,6 @@ module row_output (
   end
 
   assign row_out_data = port_data;
-  assign row_out_valid = port_valid & reset_sync_n;
+  assign row_out_valid = port_valid;
 
 endmodule

@@ -16,6 +16,7 @@ module qru_tb;
   localparam real RUN_LIMIT = 500_000.0;
   localparam int unsigned APB_WAIT_LIMIT = 400;
   localparam int unsigned STRETCH_CYCLES = 64;
+  localparam int unsigned READY_RISE_EDGE = 67;
 
   localparam logic [9:0] REG_ID = 10'd0;
   localparam logic [9:0] REG_CTRL = 10'd1;
@@ -43,6 +44,8 @@ module qru_tb;
   localparam logic [31:0] OP_OUT_READY = 32'h0a;
   localparam logic [31:0] OP_SEND_ASYNC = 32'h0b;
   localparam logic [31:0] OP_WAIT_SENT = 32'h0c;
+  localparam logic [31:0] OP_HELD_OFF = 32'h0d;
+  localparam logic [31:0] OP_WRITE_AT = 32'h0e;
 
   // ports
   logic clk = 1'b0;
@@ -112,24 +115,45 @@ module qru_tb;
   endfunction
 
   // clocks
+  // each rising edge time is recorded before the clock toggles, so that a monitor woken by an output that changes
+  // on that edge already sees it
   real clk_period = 1.176;
+  realtime clk_rise_time = -1.0;
+  realtime pclk_rise_time = -1.0;
 
   initial begin
     void'($value$plusargs("period_ns=%f", clk_period));
     if (clk_period <= 0.1) clk_period = 1.176;
-    forever #(clk_period / 2.0) clk = ~clk;
+    forever begin
+      #(clk_period / 2.0);
+      if (!clk)
+        clk_rise_time = $realtime;
+      clk = ~clk;
+    end
   end
 
   // pclk is placed off the clk grid so that the two edges drift through each other
   initial begin
     #(PCLK_START);
     forever begin
+      pclk_rise_time = $realtime;
       pclk = 1'b1;
       #(PCLK_PERIOD / 2.0);
       pclk = 1'b0;
       #(PCLK_PERIOD / 2.0);
     end
   end
+
+  // handshake outputs change only on a rising edge of their own clock, resets included
+  function automatic void check_edge(string name, string clock, realtime rise_time);
+    if ($realtime > 0.0 && $realtime != rise_time)
+      fail($sformatf("%s changed %0.3f ns after the last rising edge of %s", name, $realtime - rise_time, clock));
+  endfunction
+
+  always @(row_in_ready) check_edge("row_in_ready", "clk", clk_rise_time);
+  always @(row_out_valid) check_edge("row_out_valid", "clk", clk_rise_time);
+  always @(apb_pready) check_edge("apb_pready", "pclk", pclk_rise_time);
+  always @(irq_done) check_edge("irq_done", "pclk", pclk_rise_time);
 
   // run watchdog
   initial begin
@@ -160,6 +184,7 @@ module qru_tb;
   realtime core_rise_time = -1.0e9;
   realtime apb_rise_time = -1.0e9;
   realtime last_ready_low_time = 0.0;
+  int unsigned edges_after_fall = 0;
   int unsigned edges_after_rise = 0;
   bit core_reset_window = 1'b0;
   bit core_pulse_done = 1'b0;
@@ -167,6 +192,7 @@ module qru_tb;
   always @(negedge rst_n) begin
     core_fall_time = $realtime;
     core_reset_window = 1'b1;
+    edges_after_fall = 0;
     edges_after_rise = 0;
     expect_data.delete();
     expect_record.delete();
@@ -184,17 +210,20 @@ module qru_tb;
     edges_after_rise = 0;
   end
 
+  // both outputs are registers, so either may still be high at the first edge after rst_n falls, and must be
+  // low at every later edge up to the 67th after rst_n rises
   always @(posedge clk) begin
     if (!row_in_ready)
       last_ready_low_time = $realtime;
     if (core_reset_window) begin
+      edges_after_fall++;
       if (rst_n)
         edges_after_rise++;
-      if (row_in_ready)
+      if (edges_after_fall > 1 && row_in_ready)
         fail($sformatf("row_in_ready high during the core reset (%0d cycles after rst_n rose)", edges_after_rise));
-      if (row_out_valid)
+      if (edges_after_fall > 1 && row_out_valid)
         fail($sformatf("row_out_valid high during the core reset (%0d cycles after rst_n rose)", edges_after_rise));
-      if (rst_n && edges_after_rise >= STRETCH_CYCLES)
+      if (rst_n && edges_after_rise >= READY_RISE_EDGE)
         core_reset_window = 1'b0;
     end
   end
@@ -330,7 +359,10 @@ module qru_tb;
   int unsigned input_stall = 0;
   int unsigned stall_limit = 300_000;
   logic [31:0] input_lfsr = 32'h2545_f491;
+  bit input_steady = 1'b0;
+  bit send_flush = 1'b0;
 
+  // a flush drops the queue at the first edge after rst_n falls, once that edge's beat is counted
   always @(posedge clk) begin
     if (row_in_valid && row_in_ready) begin
       void'(send_queue.pop_front());
@@ -342,8 +374,15 @@ module qru_tb;
         fail($sformatf("row_in accepted none of %0d waiting beats", send_queue.size()));
     end
 
+    if (send_flush) begin
+      send_queue.delete();
+      beats_queued = beats_accepted;
+      send_flush = 1'b0;
+      input_steady = 1'b0;
+    end
+
     input_lfsr = lfsr_step(input_lfsr);
-    if (send_queue.size() != 0 && input_lfsr[7:0] >= input_gap_rate) begin
+    if (send_queue.size() != 0 && (input_steady || input_lfsr[7:0] >= input_gap_rate)) begin
       row_in_valid <= #(ROW_DRIVE_DELAY) 1'b1;
       row_in_data <= #(ROW_DRIVE_DELAY) send_queue[0];
     end else begin
@@ -600,6 +639,30 @@ module qru_tb;
       wait_irq_done("after a command");
   endtask
 
+  // the last waiting beats queued are refused for the given cycles, with row_in_valid held high
+  task automatic held_off(int unsigned cycles, int unsigned waiting);
+    realtime start = $realtime;
+    int unsigned ready_cycles = 0;
+
+    input_steady = 1'b1;
+    while (beats_accepted + waiting < beats_queued && $realtime - start < WAIT_LIMIT)
+      @(posedge clk);
+    if (beats_accepted + waiting < beats_queued)
+      fail($sformatf("row_in still holds %0d beats of the rows ahead of the full slots", beats_queued - waiting -
+                     beats_accepted));
+
+    repeat (cycles) begin
+      @(posedge clk);
+      if (row_in_ready)
+        ready_cycles++;
+    end
+    input_steady = 1'b0;
+
+    if (ready_cycles != 0 || beats_accepted + waiting != beats_queued)
+      fail($sformatf("row_in_ready high in %0d of %0d cycles and %0d beats of new rows taken with every row slot in use",
+                     ready_cycles, cycles, beats_accepted + waiting - beats_queued));
+  endtask
+
   // polls STATUS until the core is out of reset, then makes the first access to a core register
   task automatic wait_core_ready(string what);
     realtime start = $realtime;
@@ -630,16 +693,23 @@ module qru_tb;
     apb_expect(ADDR_SPILL_LAST, 32'd127, 32'hffff_ffff, 1'b0, {"first access after the ", what});
   endtask
 
+  // cycles[7:0] is the length. cycles[8] and cycles[9] ask for the west and the east port to be passing a beat
+  // when rst_n falls, and with cycles[8] the sender is held steady and drops its queue at the reset, as a front end
+  // would
   task automatic core_reset(int unsigned cycles, int unsigned offset_ps);
+    bit west_busy = cycles[8];
+    bit east_busy = cycles[9];
     int unsigned period_ps = int'(clk_period * 1000.0);
     realtime offset;
 
+    cycles = cycles[7:0];
     if (cycles == 0)
       cycles = 1;
     offset_ps = offset_ps % period_ps;
     if (offset_ps == 0)
       offset_ps = 1;
     offset = real'(offset_ps) / 1000.0;
+    input_steady = west_busy;
 
     // a reset during a command first raises irq_done if it can, so that its fall is seen, because the core
     // reset clears IRQ_ENABLE anyway and the case cannot tell
@@ -651,13 +721,31 @@ module qru_tb;
         wait_irq_done("before the core reset");
     end
 
-    // drop rst_n within a clk cycle of the setup phase of a core register read, before the request can cross
+    // drop rst_n within a clk cycle of the setup phase of a core register read, before the request can cross.
+    // A reset that needs a busy port waits for it instead and has no read in flight, because the east port
+    // passes a beat in only some cycles
     core_pulse_done = 1'b0;
     fork
       begin
-        @(apb_setup_seen);
-        @(posedge clk);
-        #(offset);
+        if (west_busy || east_busy) begin
+          for (int tries = 0; tries < 1000; tries++) begin
+            @(posedge clk);
+            #(offset);
+            if ((!west_busy || (row_in_valid && row_in_ready)) && (!east_busy || (row_out_valid && row_out_ready)))
+              break;
+          end
+        end else begin
+          @(apb_setup_seen);
+          @(posedge clk);
+          #(offset);
+        end
+        if (west_busy && !(row_in_valid && row_in_ready))
+          fail($sformatf("rst_n falls with row_in_valid %0d and row_in_ready %0d, not both high", row_in_valid,
+                         row_in_ready));
+        if (east_busy && !(row_out_valid && row_out_ready))
+          fail($sformatf("rst_n falls with row_out_valid %0d and row_out_ready %0d, not both high", row_out_valid,
+                         row_out_ready));
+        send_flush = west_busy;
         rst_n = 1'b0;
         repeat (cycles) @(posedge clk);
         #(offset);
@@ -666,9 +754,16 @@ module qru_tb;
       end
     join_none
 
-    apb_access(1'b0, ADDR_SPILL_LAST, '0);
-    if (!last_aborted && !last_slverr)
-      fail("a read in flight when rst_n fell ended without apb_pslverr");
+    // with no read in flight the first access waits for the apb side to see the reset, because a STATUS read
+    // that starts within the synchronizer's lag crosses into the core and ends with apb_pslverr
+    if (west_busy || east_busy) begin
+      wait (!rst_n);
+      repeat (4) @(posedge pclk);
+    end else begin
+      apb_access(1'b0, ADDR_SPILL_LAST, '0);
+      if (!last_aborted && !last_slverr)
+        fail("a read in flight when rst_n fell ended without apb_pslverr");
+    end
 
     wait_core_ready("core reset");
     wait (core_pulse_done);
@@ -678,8 +773,9 @@ module qru_tb;
     logic enable;
     logic busy;
 
-    if (cycles == 0)
-      cycles = 1;
+    // cycles[7:0] is the length, and cycles[8] drops preset_n while the write is answered, with irq_done high
+    if (cycles[7:0] == 0)
+      cycles[7:0] = 1;
 
     if (with_write) begin
       fork
@@ -690,12 +786,16 @@ module qru_tb;
         irq_enable_known = 1'b0;
       if (waddr[11:2] == REG_CTRL || waddr[11:2] == REG_IRQ_STATUS)
         done_expected = 1'b0;
+      if (cycles[8])
+        wait (apb_pready);
     end else begin
       @(posedge pclk);
     end
     #(3.1);
+    if (cycles[8] && !(apb_pready && irq_done))
+      fail($sformatf("preset_n falls with apb_pready %0d and irq_done %0d, not both high", apb_pready, irq_done));
     preset_n = 1'b0;
-    repeat (cycles) @(posedge pclk);
+    repeat (cycles[7:0]) @(posedge pclk);
     #(4.3);
     preset_n = 1'b1;
 
@@ -836,6 +936,8 @@ module qru_tb;
 
         OP_WAIT_SENT: wait (beats_accepted == beats_queued);
 
+        OP_HELD_OFF: held_off(a0, a1);
+
         // output that a command write starts can leave before the write is answered, so the expected beats
         // that follow the write are queued ahead of it
         OP_WRITE: begin
@@ -851,6 +953,22 @@ module qru_tb;
           else if (last_slverr != a2[0])
             fail($sformatf("write of %08h to %03h ended with apb_pslverr %0d, expected %0d", a1, a0[11:0],
                            last_slverr, a2[0]));
+        end
+
+        // a write that overlaps the running command, started once a2 or fewer expected east beats remain
+        OP_WRITE_AT: begin
+          start = $realtime;
+          while (expect_data.size() > a2 && $realtime - start < WAIT_LIMIT)
+            @(posedge clk);
+          if (expect_data.size() > a2)
+            fail($sformatf("%0d expected row_out beats still waiting, not %0d, before the write to %03h",
+                           expect_data.size(), a2, a0[11:0]));
+          apb_access(1'b1, a0[11:0], a1);
+          if (last_aborted)
+            fail($sformatf("write of %08h to %03h abandoned", a1, a0[11:0]));
+          else if (last_slverr != a3[0])
+            fail($sformatf("write of %08h to %03h ended with apb_pslverr %0d, expected %0d", a1, a0[11:0],
+                           last_slverr, a3[0]));
         end
 
         OP_READ: apb_expect(a0[11:0], a1, a2, a3[0], "READ");

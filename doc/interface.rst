@@ -98,7 +98,8 @@ Ports
      - out
      - 1
      - ``pclk``
-     - Level interrupt, IRQ_STATUS.DONE and IRQ_ENABLE.DONE
+     - Level interrupt, high while IRQ_STATUS.DONE and IRQ_ENABLE.DONE are both set. It follows them within
+       three ``pclk`` cycles.
    * - ``scan_en``, ``test_mode``
      - in
      - 1
@@ -111,8 +112,12 @@ Ports
      - Scan chains, 16 through the four slices, four in the core logic, one in the APB logic
 
 Both row ports use the usual valid and ready rules. Once ``row_out_valid`` is high it stays high, with the same data,
-until the beat is taken. ``row_out_data`` also holds its value from the end of a SPILL or SOLVE until the next
-one starts, unless a core reset comes between. ``row_in_valid`` may be raised and dropped freely by the sender.
+until the beat is taken. ``row_out_data`` also holds the value it shows at the end of a SPILL or SOLVE, which comes at
+most two ``clk`` cycles after its last beat is taken, until the next SPILL or SOLVE starts, unless a core reset comes
+between. That value is free. ``row_in_valid`` may be raised and dropped freely by the sender.
+
+The handshake outputs ``row_in_ready``, ``row_out_valid``, ``apb_pready`` and ``irq_done`` are registers and change
+only at rising edges of their own clock, resets included.
 
 Number format
 -------------
@@ -144,29 +149,42 @@ are padding. On input they are ignored, and on output they are zero.
 
 An input row breaks the format when a beat other than the final one has the last flag, when the final beat lacks it,
 or when its beats disagree on the start column. The start column of the first beat sets the beat count. Such a row is
-dropped whole and ERRORS.ROW_FORMAT is set. When the last
-flag is missing, every beat up to and including the next beat with the last flag is dropped too, and the beat after that
-starts a new row. A row is complete, and counts in STATUS.ROWS_BUFFERED, once its final beat has been accepted.
+dropped whole and ERRORS.ROW_FORMAT is set. A beat with the last flag always ends the row, so after an early last flag
+the next beat starts a new row. When the last flag is missing, every beat up to and including the next beat with the
+last flag is dropped too, and the beat after that starts a new row.
+
+A row is complete, and counts in STATUS.ROWS_BUFFERED, once its final beat has been accepted. STATUS.ROWS_BUFFERED
+includes it within two ``clk`` cycles of the rising edge at which that beat is accepted. ERRORS.ROW_FORMAT is set
+within three cycles of the beat that ends a malformed row, which is its final beat by count or a beat with an early
+last flag. While an UPDATE or LOAD runs, each beat can wait up to four cycles for the row buffer, and the two bounds
+become 15 and 12 cycles.
 
 Row buffers
 -----------
 
 The two row buffers hold 20 rows in all. Rows are kept in arrival order. UPDATE and LOAD take the oldest BATCH_ROWS
 complete rows, wherever they are held, and free them when the command ends. A row that is still arriving is never taken.
-``row_in_ready`` is low while no row slot is free and the first beat of a new row is waiting, while a CLEAR runs, and
-while the core is in reset. It may also drop for single cycles when a row-buffer write meets a read or write of the
-running command in the same memory. Rows keep arriving while a command runs.
+A beat starts a row after a core reset, after CLEAR and after every beat with the last flag. ``row_in_ready`` is low
+while the next beat taken would start a row and no row slot is free for it, while a CLEAR runs, and while the core is
+in reset. No beat of a new row is therefore taken while all 20 slots are in use. ``row_in_ready`` may also drop for one
+cycle after a row of one beat, and for up to four cycles running while the running UPDATE or LOAD reads or writes
+the row buffer that the west port is writing. Rows keep arriving while a command runs.
 
-CLEAR empties both row buffers, including a row that is partly received. The front end must be stopped at a row
-boundary before firmware issues CLEAR.
+CLEAR empties both row buffers, including a row that is partly received, and ends the dropping that follows a row
+without its last flag. The front end must be stopped at a row boundary before firmware issues CLEAR.
 
 Commands
 --------
 
 A command starts when CTRL is written with exactly one command bit set and STATUS.BUSY is low. It ends by setting
 IRQ_STATUS.DONE and dropping STATUS.BUSY. A CTRL write while a command runs, or with no bit or several bits set, is
-ignored and sets ERRORS.COMMAND but not IRQ_STATUS.DONE. CTRL bits above bit 4 are ignored. STATUS.WINDOW_VALID is cleared by a core reset and set when a CLEAR ends. While it is
-clear, UPDATE, LOAD, SPILL and SOLVE end at once, change nothing, and set ERRORS.WINDOW.
+ignored and sets ERRORS.COMMAND but not IRQ_STATUS.DONE. CTRL bits above bit 4 are ignored. STATUS.WINDOW_VALID is
+cleared by a core reset and set when a CLEAR ends. While it is clear, UPDATE, LOAD, SPILL and SOLVE end at once, change
+nothing, and set ERRORS.WINDOW alone, whatever BATCH_ROWS holds.
+
+BATCH_ROWS, SPILL_FIRST, SPILL_LAST and NUM_COLS are read when a command starts. A write while it runs applies to the
+next command. A refused command leaves UPDATE_CYCLES and SOLVE_CYCLES as they are. A command's errors are set in ERRORS
+no later than its IRQ_STATUS.DONE.
 
 .. list-table::
    :header-rows: 1
@@ -282,9 +300,10 @@ reset by the core reset.
 APB accesses
 ------------
 
-The APB port follows AMBA APB with wait states. An access to a ``clk``-domain register crosses into the core by a
-four-phase request and acknowledge and takes a few ``pclk`` cycles. ID and STATUS reads while the core is in reset, and
-errors, are answered in the first access cycle. Firmware must not rely on the number of wait states.
+The APB port follows AMBA APB with wait states. An access to a ``clk``-domain register, and a STATUS read while the
+core runs, crosses into the core by a four-phase request and acknowledge and takes a few ``pclk`` cycles. ID reads,
+STATUS reads while the core is in reset, STATUS writes and errors are answered in the first access cycle. Firmware
+must not rely on the number of wait states.
 
 When the core is in reset, an access to any register but ID and STATUS ends at once with ``apb_pslverr`` high, read data
 zero and no effect. A STATUS read then returns CORE_RESET = 1 and every other field zero.
@@ -302,15 +321,23 @@ held inside for 64 ``clk`` cycles after ``rst_n`` rises.
    * - Reset
      - Effect
    * - Core (``rst_n``)
-     - ``row_in_ready`` and ``row_out_valid`` fall in the cycle in which ``rst_n`` falls and stay low until 64 cycles
-       after it rises. Every command, row buffer, partly received row and partly sent output is abandoned, and every
-       ``clk``-domain register returns to its reset value, so STATUS.WINDOW_VALID is clear. The APB side keeps working
-       and answers as given above. A request that was in flight when the reset began ends with ``apb_pslverr``, and its
-       write has no effect. ``irq_done`` falls within three ``pclk`` cycles.
+     - ``row_in_ready`` and ``row_out_valid`` fall at the first rising edge of ``clk`` after ``rst_n`` falls, and a
+       beat taken at that edge is abandoned with the rest. ``row_in_ready`` rises again at the 67th rising edge of
+       ``clk`` after ``rst_n`` rises (two for the synchronizer, 64 for the stretch, one for the port register), so a
+       waiting beat is taken at the 68th. Every command, row buffer, partly received row and partly sent output is
+       abandoned, and every ``clk``-domain register returns to its reset value, so STATUS.WINDOW_VALID is clear. The
+       APB side keeps working and answers as given above once it has seen the reset. An access in flight when
+       ``rst_n`` falls, or set up before the fourth rising edge of ``pclk`` after it, a STATUS read included, ends with
+       ``apb_pslverr`` and has no effect, unless the core had already carried it out. Such an access may still end
+       normally, by the fourth rising edge of ``pclk`` after ``rst_n`` falls. ``irq_done`` falls within three ``pclk``
+       cycles.
    * - APB (``preset_n``)
-     - An access in flight is abandoned, and ``apb_pready`` is low until the reset ends. A write that had already
-       reached the core may still take effect. ``irq_done`` is low during the reset and follows IRQ_STATUS again after
-       it. The core keeps working, and its rows, commands and registers are unchanged.
+     - ``apb_pready`` and ``irq_done`` fall at the first rising edge of ``pclk`` after ``preset_n`` falls, and an
+       access that has not ended by then is abandoned. A write that had already reached the core may still take
+       effect. The APB side leaves its reset at the second rising edge of ``pclk`` after ``preset_n`` rises. An access
+       set up before then waits with ``apb_pready`` low, and is answered as usual. ``irq_done`` follows IRQ_STATUS
+       again from the fourth rising edge of ``pclk`` after ``preset_n`` rises. The core keeps working, and its rows,
+       commands and registers are unchanged.
 
 No port accepts a transfer while the logic behind it is in reset. The first access after either reset ends, in the first
 cycle in which it is allowed, completes normally.

@@ -36,7 +36,8 @@ unit gives ``C``, ``S`` (Q1.18) and the new diagonal ``P`` (Q4.15).
      ``[-2^18, 2^18]`` without an error. ``P = (mh * Y) >> (24 + h / 2)``, saturated.
 
 A diagonal that LOAD writes may be negative. Rule 3 then gives a negative ``C`` and a positive ``P``, which is still a
-rotation. Every diagonal that a rotation writes is zero or positive.
+rotation. Rules 2 and 3 write a diagonal that is zero or positive. Rule 1 keeps ``r``, which LOAD may have written
+negative.
 
 Update lane
 ~~~~~~~~~~~
@@ -140,7 +141,8 @@ Micro-architecture
      - Content
    * - ``row_input``
      - top
-     - West port with a two-entry skid buffer, row format check, slot allocation in arrival order
+     - West port with a two-entry skid buffer, row format check, slot allocation in arrival order. Ready is held low
+       ahead of a row start unless a slot is free beyond those that the row starts in flight will take.
    * - ``row_buffer`` (two)
      - top
      - 256x128 SRAM each, ten slots of 24 words, one access a cycle, ring accesses ahead of west writes
@@ -673,7 +675,9 @@ through two flops. ``test_mode`` forces their asynchronous input inactive. The s
 64 cycles on the ungated clock and holds every root clock gate of the ``clk`` domain open while active, because a
 synchronous reset needs clock edges. The slices' ``rst_n`` is that stretched reset. The 64 cycles also exceed the time
 in which the APB side sees the reset and withdraws an open request (three ``pclk`` cycles, 30 ns). After its reset the
-core side takes a request only once it has seen the request low.
+core side takes a request only once it has seen the request low. The handshake outputs (``row_in_ready``,
+``row_out_valid``, ``apb_pready`` and ``irq_done``) are registers that their synchronizer's output clears, so a reset
+reaches them at the first rising edge of their own clock and never between edges.
 
 The crossings are the four-phase request and acknowledge, the APB address and data held stable by it and read only
 behind the synchronized request, the read data held behind the synchronized acknowledge, ``irq_done``'s synchronizer,

@@ -21,6 +21,8 @@ slice_eco() {
 background signoff-qru_slice signoff run signoff/qru_slice.toml -j 4
 background floorplan-qru_slice make -s check-floorplan CHECK_ODB=build/qru_slice/results/6_final.odb
 background eco-qru_slice slice_eco
+background_after eco-qru_slice clock-wires-qru_slice make -s clock-wires CLOCK_WIRES_DIR=build/clock_wires/qru_slice \
+  CLOCK_WIRES_BASE=build/qru_slice/results/6_final.odb CLOCK_WIRES_ECO=build/qru_slice_eco/results/6_final.odb
 
 # qru_top on the routed slice
 step top make -s top
@@ -44,6 +46,8 @@ step eco-qru_top make -s eco ECO_LEVEL=qru_top
 eco_top=build/qru_top_eco/results
 eco_slice=build/qru_slice_eco/results
 background eco-scan-flush make -s eco-scan-flush ECO_LEVEL=qru_top
+background clock-wires-qru_top make -s clock-wires CLOCK_WIRES_DIR=build/clock_wires/qru_top \
+  CLOCK_WIRES_BASE=build/qru_top/results/6_final.odb CLOCK_WIRES_ECO=$eco_top/6_final.odb
 background_after eco-scan-flush eco-tap-check make -s tap-check TAP_CHECK_GDS=$eco_top/6_final.gds
 background_after eco-tap-check eco-slvt-share make -s slvt-share SLVT_SLICE_DB=$eco_slice/6_final.odb \
   SLVT_TOP_DB=$eco_top/6_final.odb

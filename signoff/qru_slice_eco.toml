@@ -65,11 +65,12 @@ input_pct = [0, 50]
 name = "test_mode"
 input_pct = [0, 50]
 
-# The routed base is the start. Every layer of the slice's grid (M1, M2, M5) carries signal wiring as well, so no
-# layer is held whole; the grid check covers the grid.
+# The routed base is the start. The grid's M5 straps and the V4 cuts under them stay as they are, and the ECO route
+# holds every clock wire, so those layers are held whole.
 [frozen]
 start = "build/qru_slice/results/6_final.odb"
 keep = ["ports", "clock_tree", "pins", "pin_order", "outline"]
+layers = ["V4", "M5"]
 except = ["*half_rate.total_2[17]*", "*half_rate.round_sticky_2*", "*half_rate.sum_1*"]
 reason = "new lane flops on an existing clock leaf: the guard bit (round_guard_2, merged by synthesis into total_2[17]), the sticky bit, and sum_1[3:0], which the base drops because only the sticky bit reads them"
 

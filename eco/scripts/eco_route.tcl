@@ -1,7 +1,16 @@
 source $::env(SCRIPTS_DIR)/load.tcl
+source [file join [file dirname [info script]] hold_clock_wires.tcl]
 load_design 5_eco_place.odb 5_eco_place.sdc
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
+
+# every clock net keeps its wires but those whose pins changed against the base (HOLD_CLOCK_WIRES=0 lets the router
+# move them as before)
+set hold_clocks [expr {![env_var_exists_and_non_empty HOLD_CLOCK_WIRES] || $::env(HOLD_CLOCK_WIRES)}]
+if {$hold_clocks} {
+  set base_path [expr {[env_var_exists_and_non_empty ECO_BASE] ? $::env(ECO_BASE) : ""}]
+  hold_clock_wires $block $base_path
+}
 
 proc routable {net} {
   if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
@@ -22,7 +31,8 @@ if {[env_var_exists_and_non_empty ECO_ROUTE_ARGS]} {
 }
 
 # after a stop on DRT-1231 the nets of the pins named in ECO_REROUTE_LIST lose their wires too, and "all" clears
-# every signal wire but keeps the guides. the file holds a name a line, because names carry backslashes and dollars
+# every signal wire but keeps the guides. held clock nets are special by now, so they keep theirs. the file holds a
+# name a line, because names carry backslashes and dollars
 if {[env_var_exists_and_non_empty ECO_REROUTE_LIST] && [file exists $::env(ECO_REROUTE_LIST)]} {
   set listing [open $::env(ECO_REROUTE_LIST)]
   set names [lsort -unique [lsearch -all -inline -not -exact [lmap line [split [read $listing] \n] {string trim $line}] ""]]
@@ -45,6 +55,10 @@ if {[env_var_exists_and_non_empty ECO_REROUTE_LIST] && [file exists $::env(ECO_R
     }
     if {$net eq "NULL"} {
       utl::warn FLW 730 "$name names no net, pin or port"
+      continue
+    }
+    if {[$net getName] in $::held_clock_nets} {
+      utl::warn FLW 731 "$name is on the held clock net [$net getName], which keeps its wires"
       continue
     }
     lappend cleared $net
@@ -74,6 +88,9 @@ detailed_route {*}$route_args
 
 if {[repair_antennas]} {
   detailed_route {*}$route_args
+}
+if {$hold_clocks} {
+  release_clock_wires $block
 }
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 if {![design_is_routed]} {

@@ -1,4 +1,4 @@
-RTL against the bench (runs B1 to B5)
+RTL against the bench (runs B1 to B6)
 =====================================
 
 These runs are ``signoff run signoff/qru_top.toml --only lock,design,bench`` and, from B3, ``mutants`` and
@@ -204,3 +204,53 @@ The slice's own bench counts for mutants and coverage but not at a release, wher
 not run on a netlist. ``--only lock,design,bench`` of ``qru_slice`` passed with the new cases before the slice's
 bench gained its ``clk_en`` step. The four equivalent mutants rest on the reading and the probes above, not on a
 proof.
+
+B6: west-port slots, SPILL_LAST and the reset edges of the handshake outputs
+----------------------------------------------------------------------------
+
+Three faults were mended at commit cf2b75d, each with a test that fails on the RTL before the mend (1b6e163) and
+passes after it. The west port took up to three beats of a new row with all 20 slots in use, because the skid
+buffer and the check stage asked for a slot only when a first beat reached the stage. ``row_in_ready`` is now held
+low ahead of a row start unless a slot is free beyond the row starts already in flight. SPILL compared its cursors
+with the live SPILL_LAST, so a lower value written during the command let them pass the bound and wrap; the value is
+now latched at the start. ``row_in_ready``, ``row_out_valid``, ``apb_pready`` and ``irq_done`` were registers ANDed
+with a synchronizer output that the reset clears asynchronously, so they fell between clock edges on an untimed path;
+the registers now take the synchronizer output as a synchronous clear.
+
+New checks: the run ``slots`` (one-beat rows, a 20-beat row and a stream of two-beat rows offered with every slot in
+use), a SPILL_LAST write during a SPILL in ``backpressure``, and a monitor of the four handshake outputs against
+the rising edges of their clocks, with resets that start while a west or east beat is taken and during an APB write
+with ``irq_done`` high. On the RTL before the mend::
+
+    BENCH FAIL at 2323.188 ns, record 28: row_in_ready high in 4 of 400 cycles and 3 beats of new rows taken with
+    every row slot in use
+    BENCH FAIL at 22989.036 ns, record 1418: unexpected row_out beat 00000000000000000000000000000000
+    core_reset: ... record 162: row_in_ready changed 0.300 ns after the last rising edge of clk
+    apb_reset: ... record 244: irq_done changed 3.100 ns after the last rising edge of pclk
+
+With one old file put back at a time, each fault fails on its own runs. ``signoff run signoff/qru_top.toml --only
+lock,design,bench,coverage,mutants -j 4`` on the mended RTL:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Figure
+     - B6 (top)
+   * - Bench items
+     - 16 of 16
+   * - Lines, branches
+     - 99.5%, 98.8%
+   * - General draw (bar 26 of 30)
+     - 29 of 30
+   * - Control draw (bar 14 of 20)
+     - 20 of 20
+   * - UPDATE, SOLVE cycles
+     - 25,534, 4,300
+
+The survivor is again mutant 17, bit 5 of slice 3's lane bypass, equivalent by the reading in B5. The ECO
+revision's bench holds 12 runs, the bench's limit, and leaves ``slots`` out; the late changes do not touch
+``row_input``. The monitor ignores changes at time zero. A STATUS read set up within three ``pclk`` cycles after
+``rst_n`` falls crosses into the core before the APB side sees the reset and ends with ``apb_pslverr``; the
+interface states this, and the bench's busy-port resets wait four ``pclk`` edges before their first access rather
+than test that window.

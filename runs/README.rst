@@ -4,7 +4,8 @@ Runs
 Every run that decided something is listed here. Slack is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and
 35 ps setup uncertainty, hold at the fast corner with 8 ps. Area is standard-cell area without taps. A dash means
 the run did not reach that figure. DRC is the detailed router's violation count at its last iteration. From run S9 the
-slice's and the top's figures are sign-off's; the ECO runs' are the flow's, except those of E7, E8, E10, E11 and TE1 to TE4, which are sign-off's.
+slice's and the top's figures are sign-off's; the ECO runs' are the flow's, except those of E7, E8, E10 to E12 and TE1
+to TE5, which are sign-off's.
 
 .. list-table::
    :header-rows: 1
@@ -593,7 +594,28 @@ slice's and the top's figures are sign-off's; the ECO runs' are the flow's, exce
      - 0
      - \-
      - `R2 <release_r2.rst>`_
+   * - S17
+     - slice
+     - repaired RTL (slice unchanged), from an empty build folder: GDS, repair stage, sign-off (SIGNOFF PASS, as S16)
+     - +27.8
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 6,047
+     - `S17 to TE5 <rebuild_r3.rst>`_
+   * - E12
+     - slice ECO
+     - rounding change on S17 with the clock wiring held (177 cells added, clock wires kept; frozen layers V4 and M5
+       open, 43 nets)
+     - +28.3
+     - 0
+     - +6.3
+     - \-
+     - 0
+     - 6,062
+     - `S17 to TE5 <rebuild_r3.rst>`_
 
-The bench runs B1 to B5 are recorded in `RTL against the bench <rtl_bench.rst>`_.
+The bench runs B1 to B6 are recorded in `RTL against the bench <rtl_bench.rst>`_.
 
 ``signoff.csv`` is written by ``signoff run --record`` once a whole run has been made.

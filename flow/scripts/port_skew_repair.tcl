@@ -423,12 +423,32 @@ if {[info exists ::env(PORT_SKEW_RETAP_REACH)]} {
   }
 }
 
-# new leaf copies are legalised around every other cell, which stays where it is
+# new leaf copies are legalised with the cells within 20 um of them free to make room, and every other cell stays
+# where it is. with all of them locked, three copies beside a row buffer's SRAM found no free site in run T21
+# (DPL-0036). the nets of a cell that moves are routed again
 if {[llength $copies] > 0} {
   remove_fillers
+  set room [expr {20 * $dbu}]
+  set windows [lmap copy $copies {
+    lassign [$copy getLocation] copy_x copy_y
+    list [expr {$copy_x - $room}] [expr {$copy_y - $room}] [expr {$copy_x + $room}] [expr {$copy_y + $room}]
+  }]
   set locked {}
+  set free {}
   foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $copies $inst] < 0} {
+    if {[$inst getPlacementStatus] ne "PLACED" || [lsearch -exact $copies $inst] >= 0} continue
+    lassign [$inst getLocation] inst_x inst_y
+    set near 0
+    foreach window $windows {
+      lassign $window x0 y0 x1 y1
+      if {$inst_x >= $x0 && $inst_x <= $x1 && $inst_y >= $y0 && $inst_y <= $y1} {
+        set near 1
+        break
+      }
+    }
+    if {$near} {
+      lappend free [list $inst $inst_x $inst_y [$inst getOrient]]
+    } else {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
@@ -437,6 +457,18 @@ if {[llength $copies] > 0} {
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
+  set shifted 0
+  foreach entry $free {
+    lassign $entry inst inst_x inst_y orient
+    if {[list {*}[$inst getLocation] [$inst getOrient]] eq [list $inst_x $inst_y $orient]} continue
+    incr shifted
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial] && [$iterm getSigType] ni {POWER GROUND}} {
+        lappend touched [$iterm getNet]
+      }
+    }
+  }
+  puts "port_skew_repair: [llength $copies] leaf copies legalised, $shifted cells near them moved"
   foreach inst $copies {
     foreach iterm [$inst getITerms] {
       if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {

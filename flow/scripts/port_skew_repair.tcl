@@ -478,6 +478,26 @@ if {[llength $copies] > 0} {
   }
 }
 
+# a leaf driver whose every register moved to copies or to other leaves drives nothing, and its net's old guides
+# stop the router (DRT-0222, run T21), so both go
+set emptied 0
+set kept_nets {}
+foreach net [lsort -unique $touched] {
+  set iterms [$net getITerms]
+  if {[llength $iterms] == 1 && [llength [$net getBTerms]] == 0 && [[lindex $iterms 0] isOutputSignal]} {
+    set driver [[lindex $iterms 0] getInst]
+    if {[$driver findITerm A] ne "NULL" && [is_repeater $driver]} {
+      puts "port_skew_repair: [$driver getName] drives nothing now and is removed"
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $net
+      incr emptied
+      continue
+    }
+  }
+  lappend kept_nets $net
+}
+set touched $kept_nets
+
 # the nets of every move are routed again
 set cleared 0
 foreach net [lsort -unique $touched] {
@@ -486,6 +506,6 @@ foreach net [lsort -unique $touched] {
     incr cleared
   }
 }
-puts [format "port_skew_repair: mean %.1f ps, %d registers moved, %d for slew, %d tree buffers taken out, %d leaves retapped, %d clock nets cleared" \
-  [expr {[dict get $clock_means clk] * 1e12}] $moved $slew_moved $bypassed $retapped $cleared]
+puts [format "port_skew_repair: mean %.1f ps, %d registers moved, %d for slew, %d tree buffers taken out, %d leaves retapped, %d emptied leaves removed, %d clock nets cleared" \
+  [expr {[dict get $clock_means clk] * 1e12}] $moved $slew_moved $bypassed $retapped $emptied $cleared]
 write_db $::env(HOLD_OUTPUT)

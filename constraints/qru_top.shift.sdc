@@ -64,6 +64,8 @@ set_output_delay {*}$core -min 0 $core_outputs
 set crossing_inputs [get_pins {u_request_sync.stage*/D u_apb_bridge.u_acknowledge_sync.stage*/D
   u_apb_bridge.u_irq_sync.stage*/D u_apb_bridge.u_core_running_sync.stage*/D}]
 set_false_path -hold -to $crossing_inputs
+# the held registers' cut ends at functional data pins, so that their scan links and a chain's end at scan_out keep
+# their hold check (run T21 ended chain 20 on one of them)
 set held_registers [get_cells {u_apb_bridge.request_index* u_apb_bridge.request_write* u_apb_bridge.request_data*
   u_core_registers.response_data*}]
-set_false_path -hold -from $held_registers
+set_false_path -hold -from $held_registers -to [get_pins */D]

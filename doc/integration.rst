@@ -135,23 +135,30 @@ timing report. All are built from the repository and none is committed.
 Sign-off status
 ---------------
 
-Both levels of the base revision are signed off: ``qru_slice`` in runs S11 to S14 and in ``make signoff`` run R2
-(build S16), and ``qru_top`` in run T19, each with SIGNOFF PASS. The slice's ECO revision is signed off in run R2
-(build E11: SIGNOFF PASS, 177 cells added, none moved). The top's ECO revision is not, so neither is the block as
-delivered.
+The block as delivered is not signed off. The present RTL, with the west port's slot check, SPILL_LAST latched at
+the start of a SPILL and registered handshake outputs, was laid out again in runs S17, E12, T21 and TE5.
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 35 40
+   :widths: 25 20 55
 
    * - Level
-     - Not signed off
-     - Reason
+     - Verdict
+     - Open items
+   * - ``qru_slice``
+     - SIGNOFF PASS (S17)
+     -
+   * - ``qru_slice``, ECO revision
+     - SIGNOFF OPEN (E12)
+     - the frozen layers V4 and M5, on which 43 nets of the change differ from the base. The clock wiring is the
+       base's but for the two leaves that new flops join
+   * - ``qru_top``
+     - not signed off (T21)
+     - setup -113.8 ps at SS on the 128 ``row_out_data`` registers behind ``row_out_ready``, hold -0.13 ps on one
+       row-buffer read register, 7 slew pins on repair buffers
    * - ``qru_top``, ECO revision
-     - the whole level on the slice's present ECO revision
-     - not yet built on it. Its last build (run TE4, on T19 with the slice's earlier ECO revision E7) passed every
-       item of its sign-off but ``levels``, which was open because E7 was open on its added cells
+     - not signed off (TE5)
+     - the base's misses, and the hierarchy check behind the slice's open layers
 
-The top's last ECO build kept the base's timing (setup +22.7 ps at SS, hold +5.9 ps at FF, port-register skew
-50.0 ps in run TE4). The slice's ECO revision keeps setup +27.4 ps and hold +6.6 ps (run E11), with 174.3 ps at SS
-on the update lane's output stage.
+The slice's ECO revision keeps setup +28.3 ps and hold +6.3 ps (run E12), with 177.8 ps at SS on the update lane's
+output stage.

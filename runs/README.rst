@@ -615,6 +615,17 @@ to TE5, which are sign-off's.
      - 0
      - 6,062
      - `S17 to TE5 <rebuild_r3.rst>`_
+   * - T21
+     - top
+     - repaired RTL on S17's views: GDS, repair stage (two stops mended), hold round; SIGNOFF FAIL on setup at SS
+       (128 ``row_out_data`` registers), 1 hold endpoint, 7 slew pins and the shift SDC's cut at scan_out[20]
+     - -113.8
+     - -9,991
+     - -0.1
+     - 0
+     - 0
+     - 6,694
+     - `S17 to TE5 <rebuild_r3.rst>`_
 
 The bench runs B1 to B6 are recorded in `RTL against the bench <rtl_bench.rst>`_.
 

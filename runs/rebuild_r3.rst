@@ -94,3 +94,76 @@ left M5 out and the route held every net with wiring there, as it now holds the 
 nets that the change sweeps or rewires and that had M5 wiring in the base, which no route of the change keeps. The
 check therefore stands in ``signoff/pending`` with this figure, and the late change cannot meet it as it is made.
 E12's layout picture is byte for byte ``runs/img/qru_slice_e10_routed.png``.
+
+T21
+---
+
+T21 is the top's flow on S17's views at the repaired RTL. The flow ran in 62.5 minutes beside the slice's sign-off
+and late change, and its detailed route ended with no violation (31.0 minutes on 12 threads).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Flow figure
+     - T17 (T19 the same)
+     - T21
+   * - cells at synthesis
+     - 42,130
+     - 42,154
+   * - nets repaired at placement
+     - 1,118 (3,103 buffers)
+     - 1,036 (2,898 buffers)
+   * - setup after the repair behind the tree
+     - +5.6 ps
+     - -91.3 ps
+   * - hold buffers after the tree
+     - 2,602
+     - 3,346
+   * - global route
+     - 516,580 um, no overflow, -51.8 ps
+     - 528,255 um, no overflow, -195.7 ps
+   * - detailed route
+     - 0 violations, 426,654 um
+     - 0 violations, 437,237 um
+
+The timing pass on the flow's database missed setup by far more than T17's (-37.7 ps on 26 endpoints), on the
+back-substitution lane's multiplier, which had not been among T17's worst paths::
+
+    slack setup/func/SS  -0.22995 ns, u_backsub.s_delta_odd[15]$_DFFE_PP_/QN to u_backsub.u_lane_odd.carry[28]$_DFFE_PP_/D; 139 of 12138 endpoints miss
+    slack hold/func/FF   -0.017979 ns, u_row_scheduler.pack_word[82]$_DFFE_PP_/QN to g_buffer[1].u_row_buffer.u_ram/wd_in[82]; 131 miss
+    clocks slew/func/TT  141.63 ps (at most 60), g_buffer[0].u_row_buffer.read_data[45]$_DFFE_PP_/CLK; 50 of 5786 pins over
+
+The path's launch and capture flops lie 23 um apart in the lane, and its 1,245 ps of data delay are cells of the
+carry-save tree. The RTL change touches no part of ``backsub``, so the path can have moved only through the flat
+synthesis (42,154 cells against 42,130) or the placement that follows it. No database of the RTL before the
+repairs was kept on this machine to compare it with.
+
+The repair stage stopped twice before it ran through. Its port-register step copies a clock leaf's buffer beside each
+register whose clock pin is slow, and legalises the copies with every other cell locked. Here 52 read-data
+registers of the row buffers sat up to 92 um from their leaf drivers (clock pin slew up to 136 ps at TT), and three
+of the 45 copies found no free site beside the SRAM (DPL-0036). With the cells within 20 um of a copy free to move,
+the copies were placed and 244 cells moved, whose nets are routed again. Every register of one leaf then went to
+copies or other leaves, and its driver's net kept its old guides with a single pin, so the route stopped at
+DRT-0222. The emptied leaf driver is now removed with its net. The setup session then sized 127 cells and left
+-42.3 ps on the route's estimate, worst at ``row_out_ready`` into ``row_out_data``.
+
+After the repair stage and its hold round (71 and 6 cells), the 128 east-port data registers were left::
+
+    slack setup/func/SS  -0.11382 ns, row_out_ready to u_row_output.row_out_data[6]$_DFFE_PP_/D; 128 of 12138 endpoints miss
+    slack hold/func/SS   -0.000134 ns, g_buffer[0].u_row_buffer.u_ram/rd_out[27] to read_data[27]; 1 miss
+    electrical slew/func/SS  7 pins over; worst slew_split_44/A 0.3608 ns (at most 0.32)
+
+The input budget of ``row_out_ready`` counts from the reference register that the sign-off command's
+``at_mean_arrival`` picks, ``u_backsub.row_fifo[3][72]``, whose clock arrives at 801.9 ps at SS with the late
+derate. The ``row_out_data`` registers are clocked at 685.4 ps with the early derate, and no clock reconvergence
+credit is given between the two. Their data path from the port is 511 ps through 14 cells, most of them buffers of
+the fan-out tree that drives the 128 port-register enables. The port-register skew itself passes (52.1 ps at most
+from the port registers' mean of 746.4 ps at SS). The repair stage only sizes cells on the routed database, so the
+fan-out tree keeps its depth; rebuilding it needs the flow's placement or a buffering step on the routed database,
+and neither was run.
+
+T21's sign-off also failed ``constrained``: chain 20 ended on a held APB register, and the shift SDC cut hold from
+those registers to everything, so scan_out[20] had no hold check. The cut now ends at D pins (commit 8a28f7f), and
+``signoff run --only lock,design,parasitics,slack,constrained,exceptions,sdc`` on T21 passes constrained,
+exceptions and sdc with it.

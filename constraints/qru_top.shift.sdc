@@ -68,4 +68,10 @@ set_false_path -hold -to $crossing_inputs
 # their hold check (run T21 ended chain 20 on one of them)
 set held_registers [get_cells {u_apb_bridge.request_index* u_apb_bridge.request_write* u_apb_bridge.request_data*
   u_core_registers.response_data*}]
-set_false_path -hold -from $held_registers -to [get_pins */D]
+set held_ends {}
+foreach pin [all_registers -edge_triggered -data_pins] {
+  if {[string match */D [get_full_name $pin]]} {
+    lappend held_ends $pin
+  }
+}
+set_false_path -hold -from $held_registers -to $held_ends

@@ -158,7 +158,8 @@ the start of a SPILL and registered handshake outputs, was laid out again in run
        row-buffer read register, 7 slew pins on repair buffers
    * - ``qru_top``, ECO revision
      - not signed off (TE5)
-     - the base's misses, and the hierarchy check behind the slice's open layers
+     - the base's misses, hold -2.3 ps at FF on two endpoints after the change's route, and the hierarchy check
+       behind the slice's open layers
 
 The slice's ECO revision keeps setup +28.3 ps and hold +6.3 ps (run E12), with 177.8 ps at SS on the update lane's
 output stage.

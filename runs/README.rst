@@ -626,6 +626,17 @@ to TE5, which are sign-off's.
      - 0
      - 6,694
      - `S17 to TE5 <rebuild_r3.rst>`_
+   * - TE5
+     - top ECO
+     - tiny-diagonal change on T21 with E12's slice (61 cells added, 0 moved, clock wires kept); SIGNOFF FAIL on the
+       base's misses, hold at FF after the change's route and the earlier base's frozen exceptions; levels open
+     - -115.1
+     - -8,793
+     - -2.3
+     - \-
+     - 0
+     - 6,701
+     - `S17 to TE5 <rebuild_r3.rst>`_
 
 The bench runs B1 to B6 are recorded in `RTL against the bench <rtl_bench.rst>`_.
 

@@ -167,3 +167,65 @@ T21's sign-off also failed ``constrained``: chain 20 ended on a held APB registe
 those registers to everything, so scan_out[20] had no hold check. The cut now ends at D pins (commit 8a28f7f), and
 ``signoff run --only lock,design,parasitics,slack,constrained,exceptions,sdc`` on T21 passes constrained,
 exceptions and sdc with it.
+
+TE5
+---
+
+TE5 is the top's late change on T21 with E12's slice. The cone copy added 61 cells (8 registers, 19 of them repair
+buffers) against the goal of 63, swept 7 and moved none of the 53,067 base instances. The neighbour reroute left
+the clock nets alone (274 base cells within a row of a new cell, 631 more nets), and the route held 789 clock nets,
+routing the 4 leaves that new flops join::
+
+    hold_clock_wires: 789 clock nets held (52012 shapes), 0 without wires, 4 with changed pins
+    eco_route: 762 signal nets to route, 48639 keep their wires
+
+The router went from 3,432 violations to 0 in five iterations (34 minutes on 4 threads). The ECO's split round
+started on the base's own slew misses (the split round's buffers of T21), which it would have counted in the
+change's added cells, so it was stopped and the ECO finished with ``ECO_SPLIT=0``, the setting for a base with slew
+misses of its own.
+
+The clock-wire check kept every clock net of T21 but the four joined leaves::
+
+    allowed, pins changed: 4 clknet_leaf_17_u_backsub.gated_clk_regs clknet_leaf_27_u_row_output.gated_clk
+        clknet_leaf_28_u_row_output.gated_clk clknet_leaf_48_u_backsub.gated_clk_regs
+    PASS 789 clock nets keep their wiring
+
+``signoff run signoff/qru_top_eco.toml -j 8 --record``::
+
+    FAIL  frozen       8 of 10 items passed
+        fail clock_tree: 5 changes: u_row_output.previous_word[0]$_DFFE_PP_ (added), ...[11], [12], [3], [9]
+        fail listed: 1 frozen.except names that match no change: *u_row_output.previous_word*18*
+    FAIL  slack        34 of 39 items passed
+        fail hold/func/SS: -0.000163 ns, the base's row-buffer read register
+        fail hold/func/FF: -0.002317 ns, u_core_registers.spill_first[3] to u_row_output.request_word[1]; 2 miss
+        fail setup/func/SS: -0.11513 ns, row_out_ready to u_row_output.row_out_data[6]; 128 miss [open]
+    OPEN  electrical   the base's 7 slew pins [open]
+    OPEN  levels       0 of 1 items passed
+    PASS  goals        5 of 5 items passed
+    SIGNOFF FAIL qru_top_eco (not signed off): 26 passed; failed: frozen, slack; open: electrical, levels
+
+The frozen exceptions named bits 16 and 18 of ``row_output``'s previous word, which the patched synthesis kept and
+T13's synthesis had removed. On T21 it keeps bits 0, 3, 9, 11, 12 and 16, so the list now names those six; with it
+``signoff run --only lock,design,frozen`` on TE5 passes the frozen check (10 of 10 items). The hold miss at FF is new with the
+change's route, and no stage of the late change repairs hold once routed. It stands in ``signoff/pending`` with the
+base's misses, and ``levels`` cannot pass while the slice's ECO revision is open.
+
+The own checks on E12 with TE5: scan flush of the 21 top chains (lengths 42 to 1,442), the tap check, the SLVT share
+(1.91%) and the IR split (2.17% VDD, 1.93% VSS) pass; flat timing fails on the base's setup miss and the hold miss
+above.
+
+The shift SDC's D-pin list first came from ``get_pins */D``, which also names D pins that are no timing endpoint;
+sign-off accepted it, but the own flat-timing check failed on the warnings. It now takes the D pins of
+edge-triggered registers, and ``signoff run --only lock,design,parasitics,slack,constrained,exceptions,sdc`` on T21
+again passes constrained, exceptions and sdc.
+
+What went unchecked
+-------------------
+
+- No level was rebuilt by ``make signoff`` as one command; the steps ran by hand, S17's repair stage with drafts of
+  the clock hold. T21's and TE5's full sign-off runs read the shift SDC before its two mends and the frozen
+  exceptions of the earlier base; the mends were checked only by the partial runs named above. The flat-timing
+  check of T21 was run again with the mended SDC (the same misses, no warning); that of TE5 was not.
+- TE5's idle-power check did not run to its end before the record was written.
+- No database of the RTL before the repairs exists on this machine, so the move of back-substitution's multiplier
+  path from T17 to T21 was not traced to synthesis or placement.

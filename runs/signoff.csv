@@ -45,17 +45,17 @@ qru_top,timed_endpoints,24632
 qru_top,wire_length_um,441195
 qru_top_eco,bench_backsub_cycles,4300
 qru_top_eco,bench_update_cycles,25534
-qru_top_eco,cell_area_um2,6699.04
+qru_top_eco,cell_area_um2,6700.79
 qru_top_eco,core_area_um2,89030.9
 qru_top_eco,die_area_um2,90433.3
-qru_top_eco,excepted_endpoints,380
+qru_top_eco,excepted_endpoints,351
 qru_top_eco,exceptions,20
-qru_top_eco,hold_slack_ns,0.005875
+qru_top_eco,hold_slack_ns,-0.002317
 qru_top_eco,max_delays_ns,1.176
 qru_top_eco,moved_cells_pct,0
 qru_top_eco,period_ns,1.176
-qru_top_eco,power_mw,127.755
-qru_top_eco,setup_slack_ns,0.022671
-qru_top_eco,synth_cells,41850
-qru_top_eco,timed_endpoints,24616
-qru_top_eco,wire_length_um,428495
+qru_top_eco,power_mw,127.677
+qru_top_eco,setup_slack_ns,-0.115125
+qru_top_eco,synth_cells,42209
+qru_top_eco,timed_endpoints,24664
+qru_top_eco,wire_length_um,442394

@@ -67,9 +67,10 @@ its runs (R1, R2, T19 and TE4) predate these repairs. `signoff/pending` lists ev
 | ECO slice: sign-off | SIGNOFF PASS | SIGNOFF OPEN on `frozen` alone: 43 nets differ on the held layers V4 and M5; every other check passes (setup +28.3 ps, hold +6.3 ps, cell area 6,062 um2). E11 passed with no layer held | E12 | 2cf7f77 |
 | ECO slice: clock wiring (own check) | every clock net as routed in the base but the leaves that new flops join | 318 clock nets kept, the 2 joined leaves routed | E12 | 2cf7f77 |
 | ECO slice: scan flush | every chain | 4 chains pass (1,202 to 1,208 flops) | E12 | 2cf7f77 |
-| ECO top: tiny-diagonal change on T19, instances moved | at most 1% (534) | 0 | TE4 | bcf9e3e |
-| ECO top: cells added | about 40 gates and two flops (goal at most 63) | 40 (4 registers, 12 of them repair buffers), 8 swept | TE4 | bcf9e3e |
-| ECO top: sign-off | SIGNOFF PASS | not run on the slice's present ECO revision; with E7's slice, SIGNOFF OPEN on `levels` alone (E7 OPEN on its cell count); setup +22.7 ps, hold +5.9 ps, port skew 50.0 ps, frozen clock tree kept, LVS clean | TE4 | bcf9e3e |
+| ECO top: tiny-diagonal change, instances moved | at most 1% (530) | 0 | TE5 | 8a28f7f |
+| ECO top: cells added | about 40 gates and two flops (goal at most 63) | 61 (8 registers, 19 of them repair buffers), 7 swept. Six of the registers are bits of `row_output`'s previous word that the base's synthesis removed and the patched synthesis keeps | TE5 | 8a28f7f |
+| ECO top: sign-off | SIGNOFF PASS | SIGNOFF FAIL: the base's setup, hold and slew misses, hold -2.3 ps at FF on 2 endpoints after the change's route, and frozen, whose exceptions named the earlier base's kept bits (passes with the new list, partial run); `levels` behind the slice's open layers | TE5 | 8a28f7f |
+| ECO top: clock wiring (own check) | every clock net as routed in the base but the leaves that new flops join | 789 clock nets kept, the 4 joined leaves routed | TE5 | 8a28f7f |
 
 ## Status
 
@@ -82,7 +83,8 @@ late changes' specification, model, cases and patches, the physical ECO stages w
 and every clock wire held through the route, the own clock-wire check (E12: 318 clock nets kept, the 2 joined
 leaves routed), the slice's late change on S17 (E12: 177 cells added against the goal of 180, none moved, routed
 clean, 177.8 ps left on the lane's output stage, every sign-off check passing but the frozen layers), the scan flush
-of every chain on T21 and E12, and the SLVT share on T21.
+of every chain, the tap check, the SLVT share and the IR split on both revisions (S17 with T21, E12 with TE5), and
+idle power on the base revision.
 
 Open:
 - `qru_top` at the present RTL (T21): setup -113.8 ps at SS on the 128 `row_out_data` registers behind
@@ -92,8 +94,10 @@ Open:
   describes the design.
 - `qru_slice_eco` (E12): the restored frozen layers V4 and M5. 35 of the 43 nets could stay off M5 if the ECO's route
   held every net wired there; 8 had M5 wiring in the base and are swept or rewired by the change.
-- `qru_top_eco` (TE5): the top's misses, and its hierarchy check, which cannot pass while the slice's ECO revision is
-  open.
+- `qru_top_eco` (TE5): the top's misses, hold -2.3 ps at FF on two endpoints after the change's route, which no ECO
+  stage repairs once routed, and its hierarchy check, which cannot pass while the slice's ECO revision is open. Its
+  full sign-off also failed `frozen` on the earlier base's exceptions; the list now names the bits that the patched
+  synthesis keeps on T21, checked by a partial run.
 - The builds were the steps of `make signoff` run by hand; `make signoff` as one command has completed only at commit
   b133ec7 (run R1), and `make` (the hand-off target) has not run end to end as one command.
 - S17's repair stage ran with drafts of the clock hold from the working tree; its figures equal S16's to the last
@@ -106,9 +110,9 @@ Open:
   (`eco/scripts/hold_clock_wires.tcl` and `scripts/clock_wires/clock_wires.tcl`), and the top's repair stage routes
   every signal net again in each round, twice on T21.
 
-CI (`make ci`) passed from a clean clone with an empty HOME in 14.7 minutes (10 steps) at commit 7c80fe8, in
-13.4 minutes at bcf9e3e and in 14.0 minutes at 297eb74. At 2a63a26 it passed in 23.8 minutes on R2's slower
-machine, over its 20-minute aim there.
+CI (`make ci`) passed from a clean clone with an empty HOME in 17.9 minutes at commit 16fc698, beside the top's
+late change and its sign-off. Earlier: 14.7 minutes at 7c80fe8, 13.4 at bcf9e3e, 14.0 at 297eb74, and 23.8 at 2a63a26
+on a slower machine.
 
 ## Tools
 

@@ -57,7 +57,7 @@ its runs (R1, R2, T19 and TE4) predate these repairs. `signoff/pending` lists ev
 | `qru_top` SLVT share | at most 25% | 1.91% | T21 | 91d948e |
 | IR split, slice plus top, per rail | at most 3% | 2.17% VDD, 1.93% VSS | S17, T21 | 91d948e |
 | Flat timing of the hierarchy | met | missed: setup -100.7 ps at SS on 128 endpoints, hold -0.13 ps at SS on 1; +82.0 ps setup and +6.2 ps hold at FF | S17, T21 | 91d948e |
-| Idle standard-cell power | at most 15% of full load | 4.41% (2.81 mW idle, 63.7 mW on the workload, SRAMs left out) | S17, T21 | 91d948e |
+| Idle standard-cell power | at most 15% of full load | 4.41% (2.81 mW idle, 63.7 mW on the workload, SRAMs left out); ECO revision 4.39% | S17, T21; E12, TE5 | 91d948e |
 | N-well taps in the merged top GDS (own check) | every n-well tapped | pass (2,154 n-wells) | T21 | 91d948e |
 | Four-state reset | no unknown control output | 4 of 4 runs pass | own check | 4c619d3 |
 | Scan flush | every chain | 4 slice and 21 top chains pass (lengths 42 to 1,435) | S17, T21 | 91d948e |
@@ -83,8 +83,8 @@ late changes' specification, model, cases and patches, the physical ECO stages w
 and every clock wire held through the route, the own clock-wire check (E12: 318 clock nets kept, the 2 joined
 leaves routed), the slice's late change on S17 (E12: 177 cells added against the goal of 180, none moved, routed
 clean, 177.8 ps left on the lane's output stage, every sign-off check passing but the frozen layers), the scan flush
-of every chain, the tap check, the SLVT share and the IR split on both revisions (S17 with T21, E12 with TE5), and
-idle power on the base revision.
+of every chain, the tap check, the SLVT share, idle power and the IR split on both revisions (S17 with T21, E12 with
+TE5).
 
 Open:
 - `qru_top` at the present RTL (T21): setup -113.8 ps at SS on the 128 `row_out_data` registers behind

@@ -131,6 +131,17 @@ proc port_register {inst} {
   return 0
 }
 
+proc signal_nets {inst} {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$iterm getSigType] ni {POWER GROUND}} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
 proc centre {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -462,19 +473,11 @@ if {[llength $copies] > 0} {
     lassign $entry inst inst_x inst_y orient
     if {[list {*}[$inst getLocation] [$inst getOrient]] eq [list $inst_x $inst_y $orient]} continue
     incr shifted
-    foreach iterm [$inst getITerms] {
-      if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial] && [$iterm getSigType] ni {POWER GROUND}} {
-        lappend touched [$iterm getNet]
-      }
-    }
+    lappend touched {*}[signal_nets $inst]
   }
   puts "port_skew_repair: [llength $copies] leaf copies legalised, $shifted cells near them moved"
   foreach inst $copies {
-    foreach iterm [$inst getITerms] {
-      if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
-        lappend touched [$iterm getNet]
-      }
-    }
+    lappend touched {*}[signal_nets $inst]
   }
 }
 

@@ -210,6 +210,8 @@ T13's synthesis had removed. On T21 it keeps bits 0, 3, 9, 11, 12 and 16, so the
 change's route, and no stage of the late change repairs hold once routed. It stands in ``signoff/pending`` with the
 base's misses, and ``levels`` cannot pass while the slice's ECO revision is open.
 
+TE5's layout picture is ``runs/img/qru_top_te5_routed.png``, and T21's ``runs/img/qru_top_t21_routed.png``.
+
 The own checks on E12 with TE5: scan flush of the 21 top chains (lengths 42 to 1,442), the tap check, the SLVT share
 (1.91%), idle power (4.39% of full load) and the IR split (2.17% VDD, 1.93% VSS) pass; flat timing fails on the base's setup miss (-95.6 ps) and the
 hold misses above (-0.16 ps at SS, -2.32 ps at FF).

@@ -143,6 +143,14 @@ export PORT_SKEW_RETAP_REACH = 160
 # the routed repair's functional session also sizes for setup with the sign-off parasitics, which the slice, meeting
 # setup by 27.8 ps after its flow (run S11), does without. the reroute after it took the row output's worst endpoint
 # from +22.1 to -2.7 ps in run T16R, so the sizing aims 25 ps past the 20 ps it kept there
+# the flow's placement put the gates that join row_out_ready with the east port's queue control in the middle of the
+# core, and the port's 128 data registers by the east edge were reached through them and back (511 ps at SS, run T21);
+# the repair stage's first session builds the port's cone again from the port (flow/scripts/port_tree_rebuild.tcl).
+# on T21's database with the placement estimates, its worst path went from -76.3 ps to +14.9 ps after repair_design
+export PORT_TREE_REBUILD = row_out_ready
+export PORT_TREE_REACH = 100
+export PORT_TREE_BUFFER = BUFx16f_ASAP7_75t_L
+export PORT_TREE_INVERTER = INVx8_ASAP7_75t_L
 export ROUTED_SETUP_REPAIR = 1
 export ROUTED_SETUP_MARGIN = 45
 export MIN_ROUTING_LAYER = M2

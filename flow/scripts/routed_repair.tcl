@@ -31,21 +31,56 @@ set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
-# a load that the sign-off parasitics put over the slew limit is driven through a buffer halfway along its wire,
-# because the routed wire's resistance, not the driver, sets its slew (upsizing the reset's port buffer of run S10 to
-# BUFx24 took 227.6 ps to 219.7)
+# a load that the sign-off parasitics put over the slew limit: where its net's driver is a cell with a stronger size
+# of the same function, the driver takes that size, because in run T21 an AO21x1 set the slew of its five loads 25 um
+# away and a buffer beside each load left them at 360.8 ps; otherwise the net's slow loads are driven through one
+# buffer halfway from the driver, because the routed wire's resistance, not the driver, sets their slew (upsizing the
+# reset's port buffer of run S10 to BUFx24 took 227.6 ps to 219.7). a clock net's loads are the tree's own buffers,
+# each taking its own buffer, so that no tree level gains fan-out
+proc stronger_master {master} {
+  if {![regexp {^(.+)x([0-9]+)(f?)(_ASAP7_75t_[A-Z]+)$} [$master getName] -> stem drive f suffix]} {
+    return ""
+  }
+  set best ""
+  set best_drive 0
+  foreach lib [[ord::get_db] getLibs] {
+    foreach candidate [$lib getMasters] {
+      set name [$candidate getName]
+      if {![regexp "^${stem}x(\[0-9\]+)${f}${suffix}\$" $name -> size]} continue
+      if {$size <= $drive || ($best ne "" && $size >= $best_drive)} continue
+      set barred 0
+      foreach pattern $::env(DONT_USE_CELLS) {
+        if {[string match $pattern $name]} { set barred 1 }
+      }
+      if {!$barred} {
+        set best $candidate
+        set best_drive $size
+      }
+    }
+  }
+  return $best
+}
+
 proc split_slow_loads {} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_R]
   sta::redirect_string_begin
   report_check_types -max_slew -violators
   set text [sta::redirect_string_end]
-  set index 0
+  set slow {}
   foreach line [split $text "\n"] {
     if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} continue
     set load [sta::sta_to_db_pin [sta::find_pin $name]]
     if {$load eq "NULL" || ![$load isInputSignal]} continue
     set net [$load getNet]
+    set key [$net getName]
+    if {![dict exists $slow $key] || [lsearch -exact [dict get $slow $key] $load] < 0} {
+      dict lappend slow $key $load
+    }
+  }
+  set index 0
+  dict for {net_name loads} $slow {
+    set net [$block findNet $net_name]
     # the driver is a cell or an input port
     set driver ""
     set iterm [net_driver $net]
@@ -60,25 +95,63 @@ proc split_slow_loads {} {
       set driver_y [expr {([$box yMin] + [$box yMax]) / 2}]
     }
     if {$driver eq ""} continue
-    lassign [[$load getInst] getLocation] load_x load_y
-    while {[$block findInst "slew_split_$index"] ne "NULL" || [$block findNet "slew_split_${index}_net"] ne "NULL"} {
-      incr index
+    set clock [expr {[$net getSigType] eq "CLOCK"}]
+    if {!$clock && $iterm ne ""} {
+      set stronger [stronger_master [[$iterm getInst] getMaster]]
+      if {$stronger ne ""} {
+        set old [[[$iterm getInst] getMaster] getName]
+        [$iterm getInst] swapMaster $stronger
+        puts "routed_repair: $driver sized from $old to [$stronger getName] for [llength $loads] slow loads of $net_name"
+        continue
+      }
     }
-    set buffer [odb::dbInst_create $block $master "slew_split_$index"]
-    set buffered [odb::dbNet_create $block "slew_split_${index}_net"]
-    $load disconnect
-    $load connect $buffered
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $buffered
-    $buffer setLocation [expr {($driver_x + $load_x) / 2}] [expr {($driver_y + $load_y) / 2}]
-    $buffer setPlacementStatus PLACED
-    puts "routed_repair: $name split from [$net getName] halfway from $driver"
+    set groups {}
+    if {$clock} {
+      foreach load $loads { lappend groups [list $load] }
+    } else {
+      set groups [list $loads]
+    }
+    foreach group $groups {
+      set load_x 0
+      set load_y 0
+      foreach load $group {
+        lassign [[$load getInst] getLocation] x y
+        incr load_x $x
+        incr load_y $y
+      }
+      set load_x [expr {$load_x / [llength $group]}]
+      set load_y [expr {$load_y / [llength $group]}]
+      while {[$block findInst "slew_split_$index"] ne "NULL" || [$block findNet "slew_split_${index}_net"] ne "NULL"} {
+        incr index
+      }
+      set buffer [odb::dbInst_create $block $master "slew_split_$index"]
+      set buffered [odb::dbNet_create $block "slew_split_${index}_net"]
+      foreach load $group {
+        $load disconnect
+        $load connect $buffered
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $buffered
+      $buffer setLocation [expr {($driver_x + $load_x) / 2}] [expr {($driver_y + $load_y) / 2}]
+      $buffer setPlacementStatus PLACED
+      set names {}
+      foreach load $group { lappend names [[$load getInst] getName]/[[$load getMTerm] getName] }
+      puts "routed_repair: $names split from $net_name halfway from $driver"
+    }
   }
 }
 
 set_dont_use $::env(DONT_USE_CELLS)
 # the estimates miss the routed wire's resistance on a long net, so nets past ROUTED_MAX_WIRE_LENGTH get repeaters
 if {$::env(ROUTED_REPAIR_DESIGN) == 1} {
+  # input ports whose fan-out tree the flow's placement sent the long way round start again from the port
+  if {[info exists ::env(PORT_TREE_REBUILD)]} {
+    source [file join [file dirname [info script]] port_tree_rebuild.tcl]
+    foreach port $::env(PORT_TREE_REBUILD) {
+      rebuild_port_tree $port
+    }
+    estimate_parasitics -placement
+  }
   set length_limit {}
   if {[info exists ::env(ROUTED_MAX_WIRE_LENGTH)]} {
     set length_limit [list -max_wire_length $::env(ROUTED_MAX_WIRE_LENGTH)]

@@ -14,8 +14,10 @@ TOP_ECO_REGISTERS := u_backsub.f1_tiny* u_backsub.tiny_diagonal* u_backsub.overf
 # the top's ECO revision carries the slice's
 ECO_SLICE ?= build/qru_slice_eco
 # at the top the nets next to new cells are routed again from the start (see eco_place.tcl)
+# the slice's change routes below M5, and every net wired on V4 or M5 keeps its wires, so its M5 grid stays as built
+ECO_KEEP_LAYERS ?= $(if $(filter qru_slice,$(ECO_LEVEL)),V4 M5)
 ECO_FLOW_ARGS ?= $(if $(filter qru_top,$(ECO_LEVEL)),SLICE_VIEWS=$(CURDIR)/$(ECO_SLICE)/views \
-	SLICE_GDS=$(CURDIR)/$(ECO_SLICE)/results/6_final.gds ECO_REROUTE_NEIGHBOURS=1)
+	SLICE_GDS=$(CURDIR)/$(ECO_SLICE)/results/6_final.gds ECO_REROUTE_NEIGHBOURS=1,ECO_KEEP_LAYERS='$(ECO_KEEP_LAYERS)')
 ECO_SOURCE_COMMIT ?=
 
 ECO_SOURCE := $(ECO_WORK)/source
@@ -94,7 +96,7 @@ ECO_SPLIT ?= 1
 eco-split: $(ECO_RESULTS)/split.done
 
 $(ECO_RESULTS)/split.done: $(ECO_RESULTS)/6_final.gds
-	$(if $(filter 1,$(ECO_SPLIT)),scripts/routed_repair.sh $(ECO_LEVEL) $(ECO_LEVEL)_eco,@echo "eco: stage 5 left out (ECO_SPLIT=$(ECO_SPLIT))")
+	$(if $(filter 1,$(ECO_SPLIT)),ECO_KEEP_LAYERS='$(ECO_KEEP_LAYERS)' scripts/routed_repair.sh $(ECO_LEVEL) $(ECO_LEVEL)_eco,@echo "eco: stage 5 left out (ECO_SPLIT=$(ECO_SPLIT))")
 	touch $@
 
 # 6: the views, one corner a session

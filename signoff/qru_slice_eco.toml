@@ -65,8 +65,8 @@ input_pct = [0, 50]
 name = "test_mode"
 input_pct = [0, 50]
 
-# The routed base is the start. The grid's M5 straps and the V4 cuts under them stay as they are, and the ECO route
-# holds every clock wire, so those layers are held whole.
+# The routed base is the start. The change routes below M5, and the ECO route holds every clock wire and every net
+# wired on V4 or M5, so the grid's M5 straps and the V4 cuts under them stay as they are.
 [frozen]
 start = "build/qru_slice/results/6_final.odb"
 keep = ["ports", "clock_tree", "pins", "pin_order", "outline"]

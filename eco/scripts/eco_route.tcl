@@ -9,7 +9,9 @@ set_propagated_clock [all_clocks]
 set hold_clocks [expr {![env_var_exists_and_non_empty HOLD_CLOCK_WIRES] || $::env(HOLD_CLOCK_WIRES)}]
 if {$hold_clocks} {
   set base_path [expr {[env_var_exists_and_non_empty ECO_BASE] ? $::env(ECO_BASE) : ""}]
-  hold_clock_wires $block $base_path
+  # ECO_KEEP_LAYERS: the signal nets wired on those layers keep their wires too, so the layers stay as in the base
+  set keep_layers [expr {[env_var_exists_and_non_empty ECO_KEEP_LAYERS] ? $::env(ECO_KEEP_LAYERS) : {}}]
+  hold_clock_wires $block $base_path $keep_layers
 }
 
 proc routable {net} {

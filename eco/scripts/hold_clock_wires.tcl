@@ -132,13 +132,47 @@ proc wire_shapes {wire} {
   return $shapes
 }
 
+# signal nets with wiring on any of the layers, cut layers included: their shapes on those layers are held as well
+proc layer_nets {block layers} {
+  set tech [[$block getDataBase] getTech]
+  set found {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK} || [$net getWire] eq "NULL"} continue
+    foreach shape [wire_shapes [$net getWire]] {
+      if {[lindex $shape 0] eq "via"} {
+        set via [$tech findVia [lindex $shape 1]]
+        if {$via eq "NULL"} {
+          set via [$block findVia [lindex $shape 1]]
+        }
+        set names {}
+        foreach box [$via getBoxes] {
+          lappend names [[$box getTechLayer] getName]
+        }
+      } else {
+        set names [list [lindex $shape 0]]
+      }
+      set hit 0
+      foreach name $names {
+        if {$name in $layers} {
+          set hit 1
+        }
+      }
+      if {$hit} {
+        lappend found $net
+        break
+      }
+    }
+  }
+  return $found
+}
+
 set ::held_clock_nets {}
 set ::held_guides [dict create]
 set ::held_wires [dict create]
 
 # the router reads a special net's special wires as fixed shapes of that net, so each held net gets its wire copied
 # into special boxes and stays special until release_clock_wires
-proc hold_clock_wires {block {base_path ""}} {
+proc hold_clock_wires {block {base_path ""} {layers {}}} {
   set base ""
   if {$base_path ne ""} {
     set base_db [odb::dbDatabase_create]
@@ -151,7 +185,12 @@ proc hold_clock_wires {block {base_path ""}} {
   set unrouted {}
   set joined {}
   set boxes 0
-  foreach net [clock_nets $block] {
+  set clocks [clock_nets $block]
+  set wired {}
+  if {[llength $layers]} {
+    set wired [layer_nets $block $layers]
+  }
+  foreach net [concat $clocks $wired] {
     if {[$net isSpecial]} continue
     if {$base ne ""} {
       set base_net [$base findNet [$net getName]]
@@ -221,6 +260,9 @@ proc hold_clock_wires {block {base_path ""}} {
 
   if {$base ne ""} {
     odb::dbDatabase_destroy $base_db
+  }
+  if {[llength $layers]} {
+    puts "hold_clock_wires: [llength $wired] signal nets wired on $layers held with the clock nets"
   }
   puts "hold_clock_wires: [llength $::held_clock_nets] clock nets held ($boxes shapes),\
     [llength $unrouted] without wires, [llength $joined] with changed pins"

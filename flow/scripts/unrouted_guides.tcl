@@ -14,6 +14,15 @@ proc guide_unrouted_nets {report} {
     dict set kept [$net getName] $guides
   }
   source $::env(FASTROUTE_TCL)
+  # the metal layers that a late change keeps as in the base carry none of its new routes
+  if {[info exists ::env(ECO_KEEP_LAYERS)]} {
+    set tech [[ord::get_db] getTech]
+    foreach name $::env(ECO_KEEP_LAYERS) {
+      if {[[$tech findLayer $name] getType] eq "ROUTING"} {
+        set_global_routing_layer_adjustment $name 1.0
+      }
+    }
+  }
   global_route -congestion_report_file $report
   dict for {name guides} $kept {
     set net [$block findNet $name]

@@ -86,6 +86,63 @@ foreach net [$block getNets] {
 }
 puts "eco_route: $unrouted signal nets to route, $kept keep their wires"
 
+# a kept metal layer is closed to the router: its held nets are special by now, and any other net's guides on it or
+# above go two layers down, to the next layer of the same direction, since the router stops on a guide outside its
+# layers (DRT-0155)
+if {$hold_clocks && [llength $keep_layers]} {
+  set tech [$block getTech]
+  set top_level 0
+  foreach name $keep_layers {
+    set layer [$tech findLayer $name]
+    if {[$layer getType] eq "ROUTING" && ($top_level == 0 || [$layer getRoutingLevel] <= $top_level)} {
+      set top_level [expr {[$layer getRoutingLevel] - 1}]
+    }
+  }
+  if {$top_level > 0} {
+    set moved 0
+    foreach net [$block getNets] {
+      if {[$net isSpecial]} continue
+      set guides {}
+      set above 0
+      foreach guide [$net getGuides] {
+        set levels {}
+        foreach layer [list [$guide getLayer] [$guide getViaLayer]] {
+          set level [$layer getRoutingLevel]
+          while {$level > $top_level} {
+            incr level -2
+            set above 1
+          }
+          lappend levels $level
+        }
+        set box [$guide getBox]
+        lappend guides [list {*}$levels [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isCongested] \
+          [$guide isJumper] [$guide isConnectedToTerm]]
+      }
+      if {!$above} continue
+      $net clearGuides
+      foreach guide $guides {
+        lassign $guide level via_level x0 y0 x1 y1 congested jumper terminal
+        set box [odb::Rect]
+        $box init $x0 $y0 $x1 $y1
+        set copy [odb::dbGuide_create $net [$tech findRoutingLayer $level] [$tech findRoutingLayer $via_level] $box \
+          $congested]
+        $copy setIsJumper $jumper
+        $copy setIsConnectedToTerm $terminal
+      }
+      incr moved
+    }
+    set top [[$tech findRoutingLayer $top_level] getName]
+    set clock_bottom [expr {[env_var_exists_and_non_empty MIN_CLK_ROUTING_LAYER] ? $::env(MIN_CLK_ROUTING_LAYER) : \
+      $::env(MIN_ROUTING_LAYER)}]
+    # a range of one layer is refused (ODB-0137)
+    if {[[$tech findLayer $clock_bottom] getRoutingLevel] >= $top_level} {
+      set clock_bottom [[$tech findRoutingLayer [expr {$top_level - 1}]] getName]
+    }
+    set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$top -clock $clock_bottom-$top
+    puts "eco_route: routed up to $top, guides of $moved nets moved below the kept layers"
+  }
+}
+
 detailed_route {*}$route_args
 
 if {[repair_antennas]} {

@@ -29,7 +29,7 @@ report_tns -min -digits 2
 # only new and resized cells may move, so every other placed cell is locked around the legalisation
 set before {}
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [[$inst getMaster] getName]
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 # a load that the sign-off parasitics put over the slew limit: where its net's driver is a cell with a stronger size
 # of the same function, the driver takes that size, because in run T21 an AO21x1 set the slew of its five loads 25 um
@@ -183,7 +183,9 @@ if {$::env(ROUTED_REPAIR_DESIGN) == 1} {
 set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+  # a moved cell counts too, or it would stay locked where it was put, over its neighbours
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  if {![dict exists $before $name] || [dict get $before $name] ne $now} {
     lappend changed $inst
   }
 }

@@ -39,6 +39,11 @@ finish() {
   local list=$PWD/$work/results/reroute.txt
   local route="make --no-print-directory -f $FLOW_HOME/Makefile DESIGN_CONFIG=$PWD/flow/$level/config.mk \
     WORK_HOME=$PWD/$work run RUN_SCRIPT=$PWD/eco/scripts/eco_route.tcl"
+  # an ECO's round holds what its database had before the round, so its clock nets and kept layers are compared
+  # with that database
+  if [ "$config" != "$level" ]; then
+    route="$route ECO_BASE=$PWD/$base/6_final.odb"
+  fi
   local status=3
   rm -f $list
   # run T14R's three incremental routes at the top all stopped so, so a level's own repair there routes every

@@ -132,35 +132,51 @@ proc wire_shapes {wire} {
   return $shapes
 }
 
-# signal nets with wiring on any of the layers, cut layers included: their shapes on those layers are held as well
-proc layer_nets {block layers} {
-  set tech [[$block getDataBase] getTech]
+# the layers of one shape of wire_shapes
+proc shape_layers {block shape} {
+  if {[lindex $shape 0] ne "via"} {
+    return [list [lindex $shape 0]]
+  }
+  set via [[[$block getDataBase] getTech] findVia [lindex $shape 1]]
+  if {$via eq "NULL"} {
+    set via [$block findVia [lindex $shape 1]]
+  }
+  return [lsort -unique [lmap box [$via getBoxes] {[$box getTechLayer] getName}]]
+}
+
+# signal nets with wiring on any of the layers, cut layers included, and none on M1 or M2 over a cell in the boxes
+# given: their shapes are held as well. a held wire over a new cell shorts it (run E14: a net's M2 over a new flop)
+proc layer_nets {block layers {cells {}}} {
   set found {}
   foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK} || [$net getWire] eq "NULL"} continue
+    set hit 0
+    set over 0
     foreach shape [wire_shapes [$net getWire]] {
-      if {[lindex $shape 0] eq "via"} {
-        set via [$tech findVia [lindex $shape 1]]
-        if {$via eq "NULL"} {
-          set via [$block findVia [lindex $shape 1]]
-        }
-        set names {}
-        foreach box [$via getBoxes] {
-          lappend names [[$box getTechLayer] getName]
-        }
-      } else {
-        set names [list [lindex $shape 0]]
-      }
-      set hit 0
+      set names [shape_layers $block $shape]
       foreach name $names {
         if {$name in $layers} {
           set hit 1
         }
       }
-      if {$hit} {
-        lappend found $net
-        break
+      if {[lindex $shape 0] eq "via"} {
+        lassign $shape - - x0 y0
+        set x1 $x0
+        set y1 $y0
+      } else {
+        lassign $shape - x0 y0 x1 y1
       }
+      if {"M1" in $names || "M2" in $names} {
+        foreach box $cells {
+          lassign $box cx0 cy0 cx1 cy1
+          if {$x1 >= $cx0 && $x0 <= $cx1 && $y1 >= $cy0 && $y0 <= $cy1} {
+            set over 1
+          }
+        }
+      }
+    }
+    if {$hit && !$over} {
+      lappend found $net
     }
   }
   return $found
@@ -182,13 +198,20 @@ proc hold_clock_wires {block {base_path ""} {layers {}}} {
   set tech [[$block getDataBase] getTech]
 
   set ::held_clock_nets {}
+  set held_wired 0
   set unrouted {}
   set joined {}
   set boxes 0
   set clocks [clock_nets $block]
   set wired {}
   if {[llength $layers]} {
-    set wired [layer_nets $block $layers]
+    set cells {}
+    foreach inst [$block getInsts] {
+      if {$base eq "" || [$base findInst [$inst getName]] ne "NULL"} continue
+      set box [$inst getBBox]
+      lappend cells [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    set wired [layer_nets $block $layers $cells]
   }
   foreach net [concat $clocks $wired] {
     if {[$net isSpecial]} continue
@@ -256,15 +279,18 @@ proc hold_clock_wires {block {base_path ""} {layers {}}} {
     }
     $net setSpecial
     lappend ::held_clock_nets [$net getName]
+    if {[lsearch -exact $wired $net] >= 0} {
+      incr held_wired
+    }
   }
 
   if {$base ne ""} {
     odb::dbDatabase_destroy $base_db
   }
   if {[llength $layers]} {
-    puts "hold_clock_wires: [llength $wired] signal nets wired on $layers held with the clock nets"
+    puts "hold_clock_wires: $held_wired signal nets wired on $layers held as well"
   }
-  puts "hold_clock_wires: [llength $::held_clock_nets] clock nets held ($boxes shapes),\
+  puts "hold_clock_wires: [expr {[llength $::held_clock_nets] - $held_wired}] clock nets held ($boxes shapes),\
     [llength $unrouted] without wires, [llength $joined] with changed pins"
   foreach name [concat $joined $unrouted] {
     puts "hold_clock_wires: routed: $name"

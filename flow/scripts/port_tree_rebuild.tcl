@@ -48,9 +48,13 @@ proc port_tree_strip {net} {
   foreach load $loads {
     [lindex $load 0] disconnect
   }
+  # a net between two removed cells empties only when the second goes, and an empty net would keep its wires
+  set outputs {}
   foreach inst $cells {
-    set out [[port_tree_output $inst] getNet]
+    lappend outputs [[port_tree_output $inst] getNet]
     odb::dbInst_destroy $inst
+  }
+  foreach out [lsort -unique $outputs] {
     if {[llength [$out getITerms]] == 0 && [llength [$out getBTerms]] == 0} {
       odb::dbNet_destroy $out
     }

@@ -48,7 +48,7 @@ finish() {
   rm -f $list
   # run T14R's three incremental routes at the top all stopped so, so a level's own repair there routes every
   # signal net again at once. an ECO keeps its incremental route
-  if [ "$level" != qru_top ] || [ "$config" != "$level" ] || [ "$hold_only" = 1 ]; then
+  if [ "$level" != qru_top ] || [ "$config" != "$level" ] || [ "$hold_only" = 1 ] || [ "${incremental:-0}" = 1 ]; then
     status=0
     scripts/route_retry.sh $work 5_repair_route $list 3 $route || status=$?
   fi
@@ -67,6 +67,19 @@ finish() {
   grep -h "routed_repair:\|port_skew_repair:" $work/logs/5_repair_*.log
 }
 
+# a third round takes the first round's hold buffers off the port trees that the first session built again: that
+# round timed those trees without their routed wires and put the buffers on their trunks (7 on row_out_ready's in
+# run T22, -127.4 ps of setup at SS on its far loads); the hold round after the next timing pass repairs hold with
+# the trees routed
+port_tree_hold() {
+  if [ "$config" = "$level" ] && grep -q '^export PORT_TREE_REBUILD' flow/$level/config.mk; then
+    new_round build/${config}_repair_tree $base/6_final.sdc
+    incremental=1
+    session 5_repair_tree $base/6_final.odb func 3 1 5_eco_place.odb
+    finish
+  fi
+}
+
 # ROUTED_REPAIR_HOLD_ONLY=1 takes the level's final database and repairs hold alone, in both modes, with the
 # parasitics of a timing pass on it (HOLD_SPEF_DIR); in run T17R the clock moves of the first round were unrouted
 # while its hold session ran, and 15 endpoints missed hold by up to 7.5 ps once routed. its few new buffers are
@@ -77,6 +90,12 @@ if [ "$hold_only" = 1 ]; then
   session 5_repair_hold_func $base/6_final.odb func 0 0 5_repair_hold_func.odb
   session 5_repair_hold_shift $work/results/5_repair_hold_func.odb shift 0 1 5_eco_place.odb
   finish
+  exit 0
+fi
+
+# ROUTED_REPAIR_TREE_ONLY=1 runs the third round alone on the level's final database
+if [ "${ROUTED_REPAIR_TREE_ONLY:-0}" = 1 ]; then
+  port_tree_hold
   exit 0
 fi
 
@@ -123,3 +142,5 @@ if [ "$found" = miss ]; then
   session 5_repair_split $input func 2 1 5_eco_place.odb
   finish
 fi
+
+port_tree_hold

@@ -161,6 +161,35 @@ if {$::env(ROUTED_REPAIR_DESIGN) == 1} {
   repair_design -slew_margin $slew_margin -cap_margin 20 {*}$length_limit -verbose
 } elseif {$::env(ROUTED_REPAIR_DESIGN) == 2} {
   split_slow_loads
+} elseif {$::env(ROUTED_REPAIR_DESIGN) == 3} {
+  # the hold buffers on the rebuilt port trees come off, and the nets they joined are routed again
+  source [file join [file dirname [info script]] port_tree_rebuild.tcl]
+  set removed {}
+  set joined {}
+  foreach port $::env(PORT_TREE_REBUILD) {
+    set cells {}
+    set loads {}
+    port_tree_walk [[$block findBTerm $port] getNet] 0 cells loads
+    foreach inst $cells {
+      if {![string match hold* [$inst getName]]} continue
+      lappend removed [$inst getName]
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] || [$iterm isOutputSignal]} {
+          lappend joined [[$iterm getNet] getName]
+        }
+      }
+    }
+  }
+  if {[llength $removed]} {
+    remove_buffers {*}$removed
+  }
+  foreach name [lsort -unique $joined] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "routed_repair: [llength $removed] hold buffers taken off the port trees of $::env(PORT_TREE_REBUILD)"
 } else {
   # setup by sizing alone, because a moved pin or a new net would be timed without its routed wire; pin swaps keep
   # the master and would escape the list of changed cells below

@@ -83,10 +83,11 @@ port_tree_hold() {
 # ROUTED_REPAIR_HOLD_ONLY=1 takes the level's final database and repairs hold alone, in both modes, with the
 # parasitics of a timing pass on it (HOLD_SPEF_DIR); in run T17R the clock moves of the first round were unrouted
 # while its hold session ran, and 15 endpoints missed hold by up to 7.5 ps once routed. its few new buffers are
-# routed incrementally, and every signal net again only after three stops on DRT-1231
+# routed incrementally, and every signal net again only after three stops on DRT-1231. a level that sizes for setup
+# in its first round (the top) sizes here too, since the third round leaves paths that are timed with their routed
+# port trees only now (T22: -13.4 ps at SS to row_out_data[96] through a gate moved beside its load)
 if [ "$hold_only" = 1 ]; then
   new_round build/${config}_repair_hold $base/6_final.sdc
-  session_args=ROUTED_SETUP_REPAIR=0
   session 5_repair_hold_func $base/6_final.odb func 0 0 5_repair_hold_func.odb
   session 5_repair_hold_shift $work/results/5_repair_hold_func.odb shift 0 1 5_eco_place.odb
   finish

@@ -69,7 +69,7 @@ proc port_tree_strip {net} {
 
 proc port_tree_cell_at {name master x y} {
   set block [ord::get_db_block]
-  if {[$block findInst $name] ne "NULL" || [$block findNet $name] ne "NULL"} {
+  if {[$block findInst $name] ne "NULL" || [$block findNet ${name}_net] ne "NULL"} {
     error "port_tree_rebuild: $name exists"
   }
   set cell [odb::dbInst_create $block $master $name]
@@ -92,7 +92,7 @@ proc port_tree_connect {net loads name x y} {
   if {[llength $inverted] > 0} {
     set master [[ord::get_db] findMaster $::env(PORT_TREE_INVERTER)]
     set inverter [port_tree_cell_at ${name}_inv $master $x $y]
-    set out [odb::dbNet_create [ord::get_db_block] ${name}_inv]
+    set out [odb::dbNet_create [ord::get_db_block] ${name}_inv_net]
     [$inverter findITerm A] connect $net
     [$inverter findITerm Y] connect $out
     foreach iterm $inverted {
@@ -137,7 +137,7 @@ proc rebuild_port_tree {port_name} {
     if {[llength [set $branch]] == 0} continue
     set name ${stem}_$branch
     set buffer [port_tree_cell_at $name [[ord::get_db] findMaster $::env(PORT_TREE_BUFFER)] $x $y]
-    set out [odb::dbNet_create $block $name]
+    set out [odb::dbNet_create $block ${name}_net]
     [$buffer findITerm A] connect $port_net
     [$buffer findITerm Y] connect $out
     set inverted [port_tree_connect $out [set $branch] $name $x $y]
@@ -191,7 +191,7 @@ proc rebuild_port_tree {port_name} {
           [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
         }
       }
-      set copy_net [odb::dbNet_create $block ${stem}_copy$index]
+      set copy_net [odb::dbNet_create $block ${stem}_copy${index}_net]
       [port_tree_output $copy] connect $copy_net
       port_tree_connect $copy_net $near ${stem}_copy$index $cx $cy
       puts "port_tree_rebuild: [$gate getName] copied beside its [llength $near] loads within reach of $port_name,\

@@ -1,6 +1,6 @@
 # nets that share their name with an instance take the suffix _net, since a SPEF reader takes NAME:NODE for an
-# instance pin and Verilog refuses the pair. the port-tree step of the repair stage named its nets so until commit
-# that followed run T22, whose final route this was run on once: openroad -exit -no_init net_instance_names.tcl
+# instance pin and Verilog refuses the pair. the port-tree step of the repair stage named its nets so before commit
+# c6d842b. it ran once, on the final route of run T22: openroad -exit -no_init scripts/net_instance_names.tcl
 # with NET_NAMES_DB set to the route's database, which is written back in place
 read_db $::env(NET_NAMES_DB)
 set block [ord::get_db_block]

@@ -122,7 +122,8 @@ if [ "$config" = "$level" ] && [ "${ROUTED_REPAIR_SPLIT_ONLY:-0}" != 1 ]; then
   finish
 fi
 
-# a second round splits the loads that the repaired database's own sign-off parasitics still put over the slew limit
+# a second round splits the loads that the repaired database's own sign-off parasitics still put over the slew limit.
+# its few changes are routed incrementally, and every signal net again only after three stops on DRT-1231
 split=build/signoff/timing/$config/split
 signoff run signoff/$config.toml --only parasitics,electrical,clocks --out $split > /dev/null || true
 found=$(scripts/report_miss.py $split/report.json 'electrical:slew/*' 'clocks:slew/*')
@@ -141,7 +142,8 @@ if [ "$found" = miss ]; then
     input=$work/results/5_repair_clock.odb
   fi
   session 5_repair_split $input func 2 1 5_eco_place.odb
+  incremental=1
   finish
 fi
 
-port_tree_hold
+[ "${ROUTED_REPAIR_SPLIT_ONLY:-0}" = 1 ] || port_tree_hold

@@ -19,4 +19,8 @@ found=$(scripts/report_miss.py $repaired/report.json 'slack:*hold/*') || exit 1
 echo "timing-closure: $level hold: $found after the repair stage"
 [ "$found" = miss ] || exit 0
 
-HOLD_SPEF_DIR=$repaired/parasitics ROUTED_REPAIR_HOLD_ONLY=1 scripts/routed_repair.sh $level
+HOLD_SPEF_DIR=$repaired/parasitics ROUTED_REPAIR_HOLD_ONLY=1 scripts/routed_repair.sh $level || exit 1
+
+# the hold round's buffers load some nets anew (T22: 19 loads of a BUFx2 at 322 ps at SS), so the split round runs
+# again where a pass on the result finds a slew miss
+ROUTED_REPAIR_SPLIT_ONLY=1 scripts/routed_repair.sh $level

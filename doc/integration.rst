@@ -136,7 +136,8 @@ Sign-off status
 ---------------
 
 The block as delivered is not signed off. The present RTL, with the west port's slot check, SPILL_LAST latched at
-the start of a SPILL and registered handshake outputs, was laid out again in runs S17, E12, T21 and TE5.
+the start of a SPILL and registered handshake outputs, was laid out in runs S17, E15 and T22, and its top-level late
+change last in run TE5 on the earlier top T21.
 
 .. list-table::
    :header-rows: 1
@@ -149,17 +150,16 @@ the start of a SPILL and registered handshake outputs, was laid out again in run
      - SIGNOFF PASS (S17)
      -
    * - ``qru_slice``, ECO revision
-     - SIGNOFF OPEN (E12)
-     - the frozen layers V4 and M5, on which 43 nets of the change differ from the base. The clock wiring is the
-       base's but for the two leaves that new flops join
+     - SIGNOFF OPEN (E15)
+     - the held layers V4 and M5, on which 9 nets of the change differ from the base, 7 of them base nets that the
+       change rewires or sweeps. The clock wiring is the base's but for the two leaves that new flops join
    * - ``qru_top``
-     - not signed off (T21)
-     - setup -113.8 ps at SS on the 128 ``row_out_data`` registers behind ``row_out_ready``, hold -0.13 ps on one
-       row-buffer read register, 7 slew pins on repair buffers
+     - not signed off (T22)
+     - setup -35.5 ps at SS on one far load of ``row_out_ready`` (``u_row_output.reserved[1]``)
    * - ``qru_top``, ECO revision
-     - not signed off (TE5)
-     - the base's misses, hold -2.3 ps at FF on two endpoints after the change's route, and the hierarchy check
-       behind the slice's open layers
+     - not signed off (TE5, on T21)
+     - T21's misses, hold -2.3 ps at FF on two endpoints after the change's route, and the hierarchy check behind
+       the slice's open layers
 
-The slice's ECO revision keeps setup +28.3 ps and hold +6.3 ps (run E12), with 177.8 ps at SS on the update lane's
+The slice's ECO revision keeps setup +28.5 ps and hold +6.3 ps (run E15), with 179.0 ps at SS on the update lane's
 output stage.

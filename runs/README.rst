@@ -4,8 +4,8 @@ Runs
 Every run that decided something is listed here. Slack is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and
 35 ps setup uncertainty, hold at the fast corner with 8 ps. Area is standard-cell area without taps. A dash means
 the run did not reach that figure. DRC is the detailed router's violation count at its last iteration. From run S9 the
-slice's and the top's figures are sign-off's; the ECO runs' are the flow's, except those of E7, E8, E10 to E12 and TE1
-to TE5, which are sign-off's.
+slice's and the top's figures are sign-off's; the ECO runs' are the flow's, except those of E7, E8, E10 to E12, E14,
+E15 and TE1 to TE5, which are sign-off's.
 
 .. list-table::
    :header-rows: 1
@@ -637,6 +637,50 @@ to TE5, which are sign-off's.
      - 0
      - 6,701
      - `S17 to TE5 <rebuild_r3.rst>`_
+   * - E13
+     - slice ECO
+     - rounding change on S17, M5 left out of the change's global route and the nets wired on V4 or M5 held; 49 nets
+       changed on V4 and M5
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0
+     - \-
+     - `T22, E13 to E15 <rebuild_r4.rst>`_
+   * - E14
+     - slice ECO
+     - as E13 with the router closed above M4; 7 nets changed on V4 and M5, but a held net's M2 over a new flop
+       failed routing and LVS
+     - +28.2
+     - 0
+     - +6.3
+     - \-
+     - 0
+     - 6,062
+     - `T22, E13 to E15 <rebuild_r4.rst>`_
+   * - E15
+     - slice ECO
+     - as E14, a net held only where no new cell lies under its M1 or M2 wiring; SIGNOFF OPEN on the held layers
+       (9 nets)
+     - +28.5
+     - 0
+     - +6.3
+     - \-
+     - 0
+     - 6,062
+     - `T22, E13 to E15 <rebuild_r4.rst>`_
+   * - T22
+     - top
+     - T21's flow with the repair stage that rebuilds ``row_out_ready``'s tree (three closures, the third round and
+       a second split); SIGNOFF FAIL on setup at SS on one far load of the port
+     - -35.5
+     - -35.5
+     - met
+     - 0
+     - 0
+     - 6,693
+     - `T22, E13 to E15 <rebuild_r4.rst>`_
 
 The bench runs B1 to B6 are recorded in `RTL against the bench <rtl_bench.rst>`_.
 

@@ -30,19 +30,19 @@ qru_slice_eco,timed_endpoints,20384
 qru_slice_eco,wire_length_um,234814
 qru_top,bench_backsub_cycles,4300
 qru_top,bench_update_cycles,25534
-qru_top,cell_area_um2,6693.91
+qru_top,cell_area_um2,6692.74
 qru_top,core_area_um2,89030.9
 qru_top,die_area_um2,90433.3
-qru_top,excepted_endpoints,380
+qru_top,excepted_endpoints,351
 qru_top,exceptions,20
-qru_top,hold_slack_ns,-0.000134
+qru_top,hold_slack_ns,0.004815
 qru_top,max_delays_ns,1.176
 qru_top,period_ns,1.176
-qru_top,power_mw,127.511
-qru_top,setup_slack_ns,-0.11382
+qru_top,power_mw,127.491
+qru_top,setup_slack_ns,-0.035521
 qru_top,synth_cells,42147
 qru_top,timed_endpoints,24632
-qru_top,wire_length_um,441195
+qru_top,wire_length_um,441625
 qru_top_eco,bench_backsub_cycles,4300
 qru_top_eco,bench_update_cycles,25534
 qru_top_eco,cell_area_um2,6700.79

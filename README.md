@@ -54,7 +54,7 @@ T22 when these figures were written. The design is therefore not signed off, and
 | `qru_top` DRC, routing and LVS | clean | DRC deck clean, router 0 violations, LVS clean | T22 | 4b9d8a8 |
 | `qru_top` cells at synthesis | 48,000 ceiling (1.5 times the 32,000 cells setting) | 42,147 (38,233 logic cells) | T21 | 91d948e |
 | `qru_top` SLVT share | at most 25% | 1.77% | T22 | 4b9d8a8 |
-| IR split, slice plus top, per rail | at most 3% | 2.17% VDD, 1.93% VSS | S17, T21 | 91d948e |
+| IR split, slice plus top, per rail | at most 3% | 2.17% VDD, 1.93% VSS | S17, T22 | 4b9d8a8 |
 | Flat timing of the hierarchy | met | missed: setup -14.58 ps at SS on 1 endpoint (the sign-off miss); hold +9.40 ps at SS, +4.81 ps at FF | S17, T22 | 4b9d8a8 |
 | Idle standard-cell power | at most 15% of full load | 4.41% (2.81 mW idle, 63.7 mW on the workload, SRAMs left out); ECO revision 4.39% | S17, T21; E12, TE5 | 91d948e |
 | N-well taps in the merged top GDS (own check) | every n-well tapped | pass (2,154 n-wells) | T21 | 91d948e |

@@ -1,5 +1,5 @@
-Runs T22, E13 to E15 and TE6: the east port's ready tree and the slice change's held layers
-============================================================================================
+Runs T22 and E13 to E15: the east port's ready tree and the slice change's held layers
+======================================================================================
 
 T21 missed setup by 113.8 ps at SS on the east port's 128 data registers, and E12 changed 43 nets on the slice
 change's held layers V4 and M5. Both were taken up on the same RTL (commit cf2b75d) and the same slice (S17). The
@@ -140,5 +140,5 @@ What went unchecked
   flow's database misses it by 230.0 ps, which the repair stage's sizing recovers) is still not traced.
 - The held-layer comparison of E13 to E15 beside sign-off is a short odb script that was run by hand and is not
   committed; sign-off's own ``frozen`` check gave the figures quoted.
-- The top's late change on T22 (TE6) was started after T22's final stage and had not finished when this record was
-  written.
+- The top's late change on T22 (TE6) was started after T22's final stage and did not finish before the session
+  ended, so the latest sign-off of the top's ECO revision is TE5 on T21.

@@ -20,8 +20,8 @@ holds every net wired on V4 or M5 (E15), and its sign-off is open on those held 
 differ, 7 of them base nets that the change rewires or sweeps. The top's repair stage now builds the fan-out of
 `row_out_ready` again from the port (T22, on T21's flow database), which took its setup miss from -113.8 ps on 128
 endpoints to -35.5 ps on one, and hold and slew now pass; the miss left is a far load of the port behind three hold
-buffers (`runs/rebuild_r4.rst`). The top's late change was last signed off on T21 (TE5), and was being run again on
-T22 when these figures were written. The design is therefore not signed off, and release 1.0 has not been made.
+buffers (`runs/rebuild_r4.rst`). The top's late change was last signed off on T21 (TE5); its run on T22 (TE6) was
+started and did not finish. The design is therefore not signed off, and release 1.0 has not been made.
 `signoff/pending` lists every open item with its figure.
 
 | Target | Bound | Measured | Run | Commit |
@@ -95,7 +95,7 @@ Open:
   E12 to E15 are the attempts recorded.
 - `qru_top_eco`: signed off last on T21 (TE5), with T21's misses, hold -2.3 ps at FF on two endpoints after the
   change's route, which no ECO stage repairs once routed, and its hierarchy check, which cannot pass while the slice's
-  ECO revision is open. Its run on T22 (TE6) had not finished when this was written.
+  ECO revision is open. Its run on T22 (TE6) was started and did not finish.
 - `make signoff` as one command has completed only at commit b133ec7 (run R1), and `make` (the hand-off target) has
   not run end to end as one command.
 - The bound of four cycles on `row_in_ready`'s drops during UPDATE is seen (at most two in probes), not derived from

@@ -144,38 +144,45 @@ proc shape_layers {block shape} {
   return [lsort -unique [lmap box [$via getBoxes] {[$box getTechLayer] getName}]]
 }
 
+# whether a shape on M1 or M2 touches one of the boxes
+proc shapes_over_cells {block shapes cells} {
+  foreach shape $shapes {
+    set names [shape_layers $block $shape]
+    if {"M1" ni $names && "M2" ni $names} continue
+    if {[lindex $shape 0] eq "via"} {
+      lassign $shape - - x0 y0
+      set x1 $x0
+      set y1 $y0
+    } else {
+      lassign $shape - x0 y0 x1 y1
+    }
+    foreach box $cells {
+      lassign $box cx0 cy0 cx1 cy1
+      if {$x1 >= $cx0 && $x0 <= $cx1 && $y1 >= $cy0 && $y0 <= $cy1} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
 # signal nets with wiring on any of the layers, cut layers included, and none on M1 or M2 over a cell in the boxes
 # given: their shapes are held as well. a held wire over a new cell shorts it (run E14: a net's M2 over a new flop)
 proc layer_nets {block layers {cells {}}} {
   set found {}
   foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK} || [$net getWire] eq "NULL"} continue
+    set shapes [wire_shapes [$net getWire]]
     set hit 0
-    set over 0
-    foreach shape [wire_shapes [$net getWire]] {
-      set names [shape_layers $block $shape]
-      foreach name $names {
+    foreach shape $shapes {
+      foreach name [shape_layers $block $shape] {
         if {$name in $layers} {
           set hit 1
         }
       }
-      if {[lindex $shape 0] eq "via"} {
-        lassign $shape - - x0 y0
-        set x1 $x0
-        set y1 $y0
-      } else {
-        lassign $shape - x0 y0 x1 y1
-      }
-      if {"M1" in $names || "M2" in $names} {
-        foreach box $cells {
-          lassign $box cx0 cy0 cx1 cy1
-          if {$x1 >= $cx0 && $x0 <= $cx1 && $y1 >= $cy0 && $y0 <= $cy1} {
-            set over 1
-          }
-        }
-      }
+      if {$hit} break
     }
-    if {$hit && !$over} {
+    if {$hit && ![shapes_over_cells $block $shapes $cells]} {
       lappend found $net
     }
   }

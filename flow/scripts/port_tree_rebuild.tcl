@@ -107,6 +107,20 @@ proc port_tree_distance {inst x y} {
   return [expr {(abs($ix - $x) + abs($iy - $y)) / double([[ord::get_db_block] getDefUnits])}]
 }
 
+# loads within reach of (x, y) and those beyond it
+proc port_tree_reach {loads x y reach} {
+  set near {}
+  set far {}
+  foreach load $loads {
+    if {[port_tree_distance [[lindex $load 0] getInst] $x $y] <= $reach} {
+      lappend near $load
+    } else {
+      lappend far $load
+    }
+  }
+  return [list $near $far]
+}
+
 proc rebuild_port_tree {port_name} {
   set block [ord::get_db_block]
   set bterm [$block findBTerm $port_name]
@@ -124,15 +138,7 @@ proc rebuild_port_tree {port_name} {
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
   # loads within reach and beyond it get a branch each, so that the far branch carries none of the near loads
   set stem port_tree_$port_name
-  set near {}
-  set far {}
-  foreach load $loads {
-    if {[port_tree_distance [[lindex $load 0] getInst] $x $y] <= $reach} {
-      lappend near $load
-    } else {
-      lappend far $load
-    }
-  }
+  lassign [port_tree_reach $loads $x $y $reach] near far
   foreach branch {near far} {
     if {[llength [set $branch]] == 0} continue
     set name ${stem}_$branch
@@ -157,15 +163,7 @@ proc rebuild_port_tree {port_name} {
     set cells {}
     set behind {}
     port_tree_walk $net 0 cells behind
-    set near {}
-    set far {}
-    foreach entry $behind {
-      if {[port_tree_distance [[lindex $entry 0] getInst] $x $y] <= $reach} {
-        lappend near $entry
-      } else {
-        lappend far $entry
-      }
-    }
+    lassign [port_tree_reach $behind $x $y $reach] near far
     if {[llength $near] == 0} continue
     lassign [port_tree_strip $net] stripped behind
     set cx 0

@@ -38,6 +38,25 @@ Three closures were needed before the stage ran through:
   setup was then -13.4 ps, at ``row_out_data[96]`` through a moved AO221 whose other input now crosses the core, and
   the hold round sizes for setup as the first round does.
 
+The tool's lines of the three stops, in order::
+
+    [INFO DRT-0267] cpu time = 05:38:41, elapsed time = 01:10:41, memory = 14450.12 (MB), peak = 22911.96 (MB)
+    [WARNING DPL-0005] Overlap check failed (25).
+    [ERROR DPL-0033] detailed placement checks failed.
+
+    [INFO DRT-0199]   Number of violations = 229.
+    Viol/Layer          M1
+    Metal Spacing        8
+    Min Area           167
+    Short               54
+
+    slack setup/func/SS after the first round, on row_out_ready to u_row_output.reserved[2]:
+         2    2.9894    0.0229    0.0430    1.4517 v hold16785/Y (BUFx2_ASAP7_75t_R)
+         1    0.5064    0.0088    0.0264    1.4781 v port_tree_row_out_ready_far/Y (BUFx16f_ASAP7_75t_L)
+         1    1.1577    0.0134    0.0294    1.5075 v hold16803/Y (BUFx2_ASAP7_75t_R)
+         2    8.6623    0.0530    0.0524    1.5598 v hold16786/Y (BUFx2_ASAP7_75t_R)
+                                            -0.1274   slack (VIOLATED)
+
 The split round also changed. In T21 it put a buffer beside each of five slow loads of one AO21x1 and left all five
 at 360.8 ps. A slow net's driver now takes the next drive strength of its family where one exists (here AO21x1 to
 AO21x2, on two nets), and otherwise the net's slow loads share one buffer; a clock net's loads keep one buffer each.

@@ -148,6 +148,8 @@ the held layers stay open in ``signoff/pending`` with E15's figure. The clock wi
 (``eco_cell_156/B``, 178 cells in all against the goal of 180), the lane's output stage keeps 179.0 ps at SS (175 ps
 kept for it) and the scan flush of the 4 chains passes.
 
+The layout pictures are ``runs/img/qru_top_t22_routed.png`` (T22) and ``runs/img/qru_slice_e15_routed.png`` (E15).
+
 What went unchecked
 -------------------
 

@@ -56,8 +56,8 @@ started and did not finish. The design is therefore not signed off, and release 
 | `qru_top` SLVT share | at most 25% | 1.77% | T22 | 4b9d8a8 |
 | IR split, slice plus top, per rail | at most 3% | 2.17% VDD, 1.93% VSS | S17, T22 | 4b9d8a8 |
 | Flat timing of the hierarchy | met | missed: setup -14.58 ps at SS on 1 endpoint (the sign-off miss); hold +9.40 ps at SS, +4.81 ps at FF | S17, T22 | 4b9d8a8 |
-| Idle standard-cell power | at most 15% of full load | 4.41% (2.81 mW idle, 63.7 mW on the workload, SRAMs left out); ECO revision 4.39% | S17, T21; E12, TE5 | 91d948e |
-| N-well taps in the merged top GDS (own check) | every n-well tapped | pass (2,154 n-wells) | T21 | 91d948e |
+| Idle standard-cell power | at most 15% of full load | 4.40% (2.80 mW idle, 63.7 mW on the workload, SRAMs left out); ECO revision 4.39% (E12, TE5 on T21) | S17, T22 | 4b9d8a8 |
+| N-well taps in the merged top GDS (own check) | every n-well tapped | pass (2,154 n-wells) | T22 | 4b9d8a8 |
 | Four-state reset | no unknown control output | 4 of 4 runs pass | own check | 4c619d3 |
 | Scan flush | every chain | 4 slice and 21 top chains pass (lengths 42 to 1,435) | S17, T22 | 4b9d8a8 |
 | ECO slice: rounding change, instances moved | at most 1% (471) | 0 | E15 (E10 to E14 the same) | 867c9e4 |

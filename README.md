@@ -82,7 +82,8 @@ late changes' specification, model, cases and patches, the physical ECO stages w
 and every clock wire held through the route, the own clock-wire check, the slice's late change on S17 (E15: 178
 cells added against the goal of 180, none moved, routed clean below M5 with every net wired on V4 or M5 held where
 no new cell lies under it, 179.0 ps left on the lane's output stage, every sign-off check passing but the held
-layers), and on T22 the top's hold, slew, clock, IR, DRC and LVS checks and the scan flush of all 21 top chains.
+layers), and on T22 the top's hold, slew, clock, IR, DRC and LVS checks, the scan flush of all 21 top chains,
+the SLVT share, idle power, the IR split and the tap check.
 
 Open:
 - `qru_top` (T22): setup -35.5 ps at SS on one far load of `row_out_ready` (`u_row_output.reserved[1]`), behind

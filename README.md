@@ -108,9 +108,9 @@ Open:
   every signal net again, and the port-tree step copies or moves gates by distance alone, which lengthened the other
   inputs of the moved gates (T22: -13.4 ps at one data register before the hold round's sizing).
 
-CI (`make ci`) passed from a clean clone with an empty HOME in 17.9 minutes at commit 16fc698, beside the top's
-late change and its sign-off. Earlier: 14.7 minutes at 7c80fe8, 13.4 at bcf9e3e, 14.0 at 297eb74, and 23.8 at 2a63a26
-on a slower machine.
+CI (`make ci`) passed from a clean clone with an empty HOME in 11.5 minutes at commit c123d6a (later commits change
+records and documents only). Earlier: 17.9 minutes at 16fc698, 14.7 at 7c80fe8, 13.4 at bcf9e3e, 14.0 at 297eb74, and
+23.8 at 2a63a26 on a slower machine.
 
 ## Tools
 

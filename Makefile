@@ -44,8 +44,11 @@ $(SLICE_RESULTS)/closure.done $(TOP_RESULTS)/closure.done: build/%/results/closu
 	scripts/timing_closure.sh $*
 	touch $@
 
-# abstract and timing views, one corner a session so that each view keeps its own delays
-write_views = for corner in slow fast typical; do $(1) RUN_LOG_NAME_STEM=views_$$corner VIEW_CORNER=$$corner || exit 1; done
+# abstract and timing views, one corner a session so that each view keeps its own delays; the views of the corners
+# in VIEW_EARLY_CORNERS, where hold is judged, give each clock-to-output arc its early arrival
+VIEW_EARLY_CORNERS ?= fast
+write_views = for corner in slow fast typical; do $(1) RUN_LOG_NAME_STEM=views_$$corner VIEW_CORNER=$$corner \
+	VIEW_EARLY_CORNERS="$(VIEW_EARLY_CORNERS)" || exit 1; done
 
 SLICE_VIEW_STAGE ?= 6_final
 SLICE_VIEWS := build/qru_slice/views

@@ -24,7 +24,45 @@ if {$::clock_tree_built} {
 set_clock_latency -source 0 [all_clocks]
 
 file mkdir $::env(VIEWS_DIR)
-write_timing_model -library_name $::env(DESIGN_NAME)_$corner $::env(VIEWS_DIR)/$::env(DESIGN_NAME)_$corner.lib
+set view $::env(VIEWS_DIR)/$::env(DESIGN_NAME)_$corner.lib
+write_timing_model -library_name $::env(DESIGN_NAME)_$corner $view
+
+# the model keeps the late arrival at each output, which the level above derates early for hold: in the view of the
+# corner where hold is judged, each clock-to-output arc is moved to the early arrival, measured as the model measures
+# (no derate, no port load)
+if {[lsearch -exact $::env(VIEW_EARLY_CORNERS) $corner] >= 0} {
+  unset_timing_derate
+  set_load 0 [all_outputs]
+  set gaps_path $::env(VIEWS_DIR)/$::env(DESIGN_NAME)_${corner}_early.tsv
+  set gaps [open $gaps_path w]
+  foreach port [get_ports -quiet * -filter "direction == output"] {
+    set row [get_full_name $port]
+    set clocked 0
+    foreach edge {rise fall} {
+      foreach delay {max min} {
+        set path [find_timing_paths -path_delay $delay -${edge}_to $port -group_path_count 1]
+        if {$path eq {}} {
+          lappend row -
+          continue
+        }
+        set start [get_property $path startpoint]
+        if {[get_ports -quiet [get_full_name $start]] ne {}} {
+          error "the $delay path to [get_full_name $port] starts at the port [get_full_name $start]"
+        }
+        set clocked 1
+        lappend row [get_property [lindex [get_property $path points] end] arrival]
+      }
+    }
+    if {$clocked} {
+      if {[lsearch -exact $row -] >= 0} {
+        error "[get_full_name $port] has a clocked path for one edge or one delay only: $row"
+      }
+      puts $gaps [join $row "\t"]
+    }
+  }
+  close $gaps
+  exec python3 [file dirname [info script]]/early_view.py $view $gaps_path clk >@ stdout
+}
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $::env(VIEWS_DIR)/$::env(DESIGN_NAME).lef
 }

@@ -38,7 +38,8 @@ endif
 
 .PHONY: eco eco-source eco-synth eco-place eco-route eco-final eco-split eco-views eco-report eco-scan-flush
 
-eco: eco-views eco-report
+# the sign-off copy of the ECO revision is brought up to date with the layout
+eco: eco-src eco-views eco-report
 
 # patched copy of the sources
 eco-source: $(ECO_SOURCE)/.patched

@@ -36,32 +36,38 @@ if {[lsearch -exact $::env(VIEW_EARLY_CORNERS) $corner] >= 0} {
   set gaps_path $::env(VIEWS_DIR)/$::env(DESIGN_NAME)_${corner}_early.tsv
   set gaps [open $gaps_path w]
   foreach port [get_ports -quiet * -filter "direction == output"] {
-    set row [get_full_name $port]
-    set clocked 0
+    set arrivals {}
+    set clock_ports {}
     foreach edge {rise fall} {
       foreach delay {max min} {
         set path [find_timing_paths -path_delay $delay -${edge}_to $port -group_path_count 1]
         if {$path eq {}} {
-          lappend row -
+          lappend arrivals -
           continue
         }
         set start [get_property $path startpoint]
         if {[get_ports -quiet [get_full_name $start]] ne {}} {
           error "the $delay path to [get_full_name $port] starts at the port [get_full_name $start]"
         }
-        set clocked 1
-        lappend row [get_property [lindex [get_property $path points] end] arrival]
+        # the view's arcs name the clock's port as their related pin
+        foreach source [get_property [get_property $path startpoint_clock] sources] {
+          if {[lsearch -exact $clock_ports [get_full_name $source]] < 0} {
+            lappend clock_ports [get_full_name $source]
+          }
+        }
+        lappend arrivals [get_property [lindex [get_property $path points] end] arrival]
       }
     }
-    if {$clocked} {
-      if {[lsearch -exact $row -] >= 0} {
-        error "[get_full_name $port] has a clocked path for one edge or one delay only: $row"
+    if {$clock_ports ne {}} {
+      if {[lsearch -exact $arrivals -] >= 0 || [llength $clock_ports] != 1} {
+        error "[get_full_name $port] has clocked paths for one edge or one delay only, or from several clocks:\
+          $arrivals from $clock_ports"
       }
-      puts $gaps [join $row "\t"]
+      puts $gaps [join [concat [get_full_name $port] $clock_ports $arrivals] "\t"]
     }
   }
   close $gaps
-  exec python3 [file dirname [info script]]/early_view.py $view $gaps_path clk >@ stdout
+  exec python3 [file dirname [info script]]/early_view.py $view $gaps_path >@ stdout
 }
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $::env(VIEWS_DIR)/$::env(DESIGN_NAME).lef

@@ -154,10 +154,9 @@ the next beat starts a new row. When the last flag is missing, every beat up to 
 last flag is dropped too, and the beat after that starts a new row.
 
 A row is complete, and counts in STATUS.ROWS_BUFFERED, once its final beat has been accepted. STATUS.ROWS_BUFFERED
-includes it within two ``clk`` cycles of the rising edge at which that beat is accepted. ERRORS.ROW_FORMAT is set
-within three cycles of the beat that ends a malformed row, which is its final beat by count or a beat with an early
-last flag. While an UPDATE or LOAD runs, each beat can wait up to four cycles for the row buffer, and the two bounds
-become 15 and 12 cycles.
+includes it within five ``clk`` cycles of the rising edge at which that beat is accepted, and ERRORS.ROW_FORMAT is set
+within five cycles of the edge that takes the beat ending a malformed row, which is its final beat by count or a beat
+with an early last flag. While an UPDATE or LOAD runs, the two bounds become 29 and 21 cycles.
 
 Row buffers
 -----------
@@ -166,10 +165,14 @@ The two row buffers hold 20 rows in all. Rows are kept in arrival order. UPDATE 
 complete rows, wherever they are held, and free them when the command ends. A row that is still arriving is never taken.
 A beat starts a row after a core reset, after CLEAR and after every beat with the last flag. ``row_in_ready`` is low
 while the next beat taken would start a row and no row slot is free for it, while a CLEAR runs, and while the core is
-in reset. No beat of a new row is therefore taken while all 20 slots are in use. ``row_in_ready`` may also drop for one
-cycle after a row of one beat, for up to three cycles after a malformed row ends, and for up to five cycles running
-while the running UPDATE or LOAD reads or writes the row buffer that the west port is writing. Rows keep arriving
-while a command runs.
+in reset. No beat of a new row is therefore taken while all 20 slots are in use. ``row_in_ready`` can also be low
+while a beat is offered and a slot is free for it, a malformed row's slot counting as free once the beat with the last
+flag that ends the row has been taken, because beats wait at the format check: a row's first beat for a cycle after a
+row of one beat takes a slot, the next row's first beat until the beat that ends a malformed row has left the check,
+and any beat while the running UPDATE or LOAD reads or writes the row buffer that the beat goes to. With all of these
+together, ``row_in_ready`` stays low so for at most 5 cycles running with no command running and at most 21 while an
+UPDATE or LOAD runs, and the drop that a row of one beat causes begins at most 7 cycles (31 while a command runs) after
+the edge that takes that row's beat. Rows keep arriving while a command runs.
 
 CLEAR empties both row buffers, including a row that is partly received, and ends the dropping that follows a row
 without its last flag. The front end must be stopped at a row boundary before firmware issues CLEAR.

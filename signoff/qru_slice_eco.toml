@@ -71,8 +71,8 @@ input_pct = [0, 50]
 start = "build/qru_slice/results/6_final.odb"
 keep = ["ports", "clock_tree", "pins", "pin_order", "outline"]
 layers = ["V4", "M5"]
-except = ["*half_rate.total_2[17]*", "*half_rate.round_sticky_2*", "*half_rate.sum_1*"]
-reason = "new lane flops on an existing clock leaf: the guard bit (round_guard_2, merged by synthesis into total_2[17]), the sticky bit, and sum_1[3:0], which the base drops because only the sticky bit reads them"
+except = ["*half_rate.total_2[17]*", "*half_rate.round_sticky_2*", "*half_rate.sum_1*", "net77", "lane.net5486", "lane.net5489", "lane._0289_", "lane._0784_", "lane._0807_", "lane.net9743", "lane.half_rate.products.net5127", "net9832"]
+reason = "new lane flops on an existing clock leaf: the guard bit (round_guard_2, merged by synthesis into total_2[17]), the sticky bit, and sum_1[3:0], which the base drops because only the sticky bit reads them. On V4 and M5, which hold the slice's power straps and are kept so that the grid stays as built, nine signal nets differ: four base nets whose loads the change rewires (net77, lane.net5486, lane.net5489, lane._0289_) and three that it sweeps with their gates (lane._0784_, lane._0807_, lane.net9743), whose pins change so that no route keeps their wires, and two base nets whose M2 wiring crosses a new lane flop and is routed round it (lane.half_rate.products.net5127, net9832)"
 
 # at most 1% of the base's placed cells may move, the base counted as the final cells less the change's own
 [[goal]]

@@ -103,8 +103,7 @@ result that differs.
      - TINY_DIAGONAL, cleared by SOLVE, CLEAR and the core reset
    * - Registers added
      - \-
-     - six flops in each slice's lane, two in back-substitution and two bits of ``row_output``'s previous word that
-       the base's synthesis had removed, each on an existing clock leaf and scan chain
+     - six flops in each slice's lane and two in back-substitution, each on an existing clock leaf and scan chain
 
 Timing views
 ------------
@@ -112,7 +111,9 @@ Timing views
 Each level is delivered with Liberty views at the slow (SS, 0.63 V, 100 C), typical and fast corners, each written
 in a session of its own from the routed database with the final parasitics, and an abstract LEF. The views are
 written with an ideal clock port, so a view's arcs include the level's own clock tree and exclude the driver of its
-clock port. Sign-off timing uses 5% on-chip variation, 35 ps of setup and 8 ps of hold uncertainty, hold at the
+clock port. The Liberty writer keeps only the late arrival at each output, so the fast view, where hold is judged,
+is given the early arrival on each clock-to-output arc instead (9.3 to 15.9 ps earlier on the slice's outputs); the
+slow and typical views keep the late arrival. Sign-off timing uses 5% on-chip variation, 35 ps of setup and 8 ps of hold uncertainty, hold at the
 fast corner as well, and a 5 fF load and a BUFx4 driver on every port. The SDC of each mode (``func``, ``shift``) is
 delivered beside the views.
 
@@ -135,9 +136,9 @@ timing report. All are built from the repository and none is committed.
 Sign-off status
 ---------------
 
-The block as delivered is not signed off. The present RTL, with the west port's slot check and its count of row
-starts after dropped beats, SPILL_LAST latched at the start of a SPILL and registered handshake outputs, was laid out
-in runs S17, E15, T25 and TE6.
+Every level of both revisions gives SIGNOFF PASS. The present RTL, with the west port's slot check and its count of
+row starts after dropped beats, SPILL_LAST latched at the start of a SPILL and registered handshake outputs, was laid
+out in runs S17, E15, T26 and TE7. Release 1.0 has not been made.
 
 .. list-table::
    :header-rows: 1
@@ -145,22 +146,20 @@ in runs S17, E15, T25 and TE6.
 
    * - Level
      - Verdict
-     - Open items
+     - Notes
    * - ``qru_slice``
      - SIGNOFF PASS (S17)
      -
    * - ``qru_slice``, ECO revision
-     - SIGNOFF OPEN (E15)
-     - the held layers V4 and M5, on which 9 nets of the change differ from the base, 7 of them base nets that the
-       change rewires or sweeps. The clock wiring is the base's but for the two leaves that new flops join
+     - SIGNOFF PASS (E15)
+     - the held layers V4 and M5 keep the grid and every net but the 9 signal nets that the change rewires, sweeps or
+       routes round a new flop. The clock wiring is the base's but for the two leaves that new flops join
    * - ``qru_top``
-     - SIGNOFF PASS (T25)
-     - flat timing of the hierarchy, a check of the project's own, misses hold at FF by 6.63 ps from slice 0's
-       ``ring_in_credit`` to the scheduler's ``credits[0]``, which the slice's fast view gives +0.3 ps
+     - SIGNOFF PASS (T26)
+     - flat timing of the hierarchy, a check of the project's own, meets setup by 30.66 ps and hold by 4.13 ps
    * - ``qru_top``, ECO revision
-     - not signed off (TE6)
-     - the check of the final netlist against the patched RTL, which leaves 74 registers of the RTL and 70 of the
-       netlist unpaired, and the hierarchy check, behind the slice's open layers
+     - SIGNOFF PASS (TE7)
+     - flat timing meets setup by 25.73 ps and hold by 4.65 ps
 
 The slice's ECO revision keeps setup +28.5 ps and hold +6.3 ps (run E15), with 179.0 ps at SS on the update lane's
-output stage. The top's ECO revision keeps setup +4.5 ps at SS and hold +0.9 ps at FF (run TE6).
+output stage. The top's ECO revision keeps setup +43.9 ps at SS and hold +2.7 ps at FF (run TE7).

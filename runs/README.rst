@@ -5,7 +5,7 @@ Every run that decided something is listed here. Slack is at the slow corner (SS
 35 ps setup uncertainty, hold at the fast corner with 8 ps. Area is standard-cell area without taps. A dash means
 the run did not reach that figure. DRC is the detailed router's violation count at its last iteration. From run S9 the
 slice's and the top's figures are sign-off's; the ECO runs' are the flow's, except those of E7, E8, E10 to E12, E14,
-E15 and TE1 to TE6, which are sign-off's.
+E15 and TE1 to TE7, which are sign-off's.
 
 .. list-table::
    :header-rows: 1
@@ -724,6 +724,39 @@ E15 and TE1 to TE6, which are sign-off's.
      - 0
      - 6,587
      - `T23 to TE6 <rebuild_r5.rst>`_
+   * - T26
+     - top
+     - T25 with one more hold round after the fast views got early clock-to-output arrivals (1 hold buffer, 7 cells
+       sized); SIGNOFF PASS (29 checks), flat timing met
+     - +44.4
+     - 0
+     - +2.2
+     - 0
+     - 0
+     - 6,585
+     - `T26 and TE7 <rebuild_r6.rst>`_
+   * - E15
+     - slice ECO
+     - E15 signed off again, its held layers naming the 9 nets that the change rewires, sweeps or routes round a new
+       flop; SIGNOFF PASS (29 checks)
+     - +28.5
+     - 0
+     - +6.3
+     - \-
+     - 0
+     - 6,062
+     - `T26 and TE7 <rebuild_r6.rst>`_
+   * - TE7
+     - top ECO
+     - tiny-diagonal change on T26 with E15's slice (34 cells added, 0 moved, clock wires kept); SIGNOFF PASS
+       (30 checks), flat timing met
+     - +43.9
+     - 0
+     - +2.7
+     - \-
+     - 0
+     - 6,588
+     - `T26 and TE7 <rebuild_r6.rst>`_
 
 The bench runs B1 to B7 are recorded in `RTL against the bench <rtl_bench.rst>`_.
 

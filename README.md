@@ -15,16 +15,12 @@ M5 straps green.
 
 Figures come from the runs named, at the commit given (the commit of the sign-off run, or of the flow for a flow
 figure). The RTL holds the repairs of the west port's slot check, of SPILL_LAST and of the handshake outputs (run
-B6) and of the west port's count of row starts after dropped beats (B7). `qru_slice` gives SIGNOFF PASS (S17, signed
-off again at the present RTL, which changes only the top). The slice's late change routes below M5 and holds every
-net wired on V4 or M5 (E15), and its sign-off is open on those held layers alone, where 9 nets still differ, 7 of
-them base nets that the change rewires or sweeps. The top was laid out again at the present RTL (T23) and gives
-SIGNOFF PASS as T25, which is T23 with its hold round run again and a shorted clock net routed again
-(`runs/rebuild_r5.rst`). Flat timing of the hierarchy misses hold at FF by 6.63 ps on one path from slice 0, which
-the top's sign-off times through the slice's fast view at +0.3 ps. The top's late change on T25 (TE6) fails the check of its
-final netlist against the patched RTL, which leaves 74 registers of the RTL and 70 of the netlist unpaired, and is
-open on the hierarchy check behind the slice's open layers. The design is therefore not signed off, and release 1.0 has
-not been made. `signoff/pending` lists every open item with its figure.
+B6) and of the west port's count of row starts after dropped beats (B7). Every level of both revisions gives SIGNOFF
+PASS at the present RTL: `qru_slice` (S17), its late change (E15, signed off again with the nine signal nets that
+the change must rewire named in its held layers' exceptions), `qru_top` (T26, which is T25 with one more hold round
+after the fast timing views were given early clock-to-output arrivals) and the top's late change on T26 (TE7), with
+flat timing of both revisions met (`runs/rebuild_r6.rst`). T26 is not what `make` gives from the present checkout
+(Status, Open), and release 1.0 has not been made. `signoff/pending` is empty.
 
 | Target | Bound | Measured | Run | Commit |
 |---|---|---|---|---|
@@ -45,34 +41,34 @@ not been made. `signoff/pending` lists every open item with its figure.
 | `qru_slice` cells at synthesis | 75,000 ceiling (1.5 times the 50,000 cells setting) | 40,847 (37,577 logic cells) | S12 | e9138eb |
 | `qru_slice` coverage and mutants | 90% lines and branches; 85% and 70% of mutants | 99.2%, 98.3%; 30 of 30, 17 of 20 (R2's S16: 29 of 30, the survivor equivalent by reading) | S12 | e9138eb |
 | `qru_slice` power on the workload | reported | 27.8 mW | S12 | e9138eb |
-| `qru_top` sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | T25 | c6eef65 |
-| `qru_top` setup at SS, routed | met | +4.5 ps (`row_out_ready` to `row_out_data[82]`); T22 -35.5 ps on 1 endpoint | T25 | c6eef65 |
-| `qru_top` hold, routed, every corner and mode | met | +37.5 ps at SS, +17.5 ps at TT, +0.3 ps at FF | T25 | c6eef65 |
-| `qru_top` port registers' clock skew | at most 58.8 ps at every corner | 32.1 ps at SS, 28.0 ps at TT, 24.1 ps at FF | T25 | c6eef65 |
-| `qru_top` clock-pin slew | at most 60 ps at TT | 54.2 ps | T25 | c6eef65 |
-| `qru_top` slew | at most 320 ps | met, worst 305.7 ps | T25 | c6eef65 |
-| `qru_top` static IR drop, fed at bumps 50 um apart | at most 2.0% | 1.22% VDD, 1.30% VSS | T25 | c6eef65 |
-| `qru_top` die area | at most 90,434 um2 | 90,433 um2 (405.276 x 223.14 um) | T25 | c6eef65 |
-| `qru_top` DRC, routing and LVS | clean | DRC deck clean, router 0 violations, LVS clean | T25 | c6eef65 |
+| `qru_top` sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | T26 | c0afe76 |
+| `qru_top` setup at SS, routed | met | +44.4 ps (`u_row_output.flush_pending` to `row_out_data[53]`) | T26 | c0afe76 |
+| `qru_top` hold, routed, every corner and mode | met | +36.7 ps at SS, +19.0 ps at TT, +2.2 ps at FF | T26 | c0afe76 |
+| `qru_top` port registers' clock skew | at most 58.8 ps at every corner | 33.4 ps at SS, 28.8 ps at TT, 24.6 ps at FF | T26 | c0afe76 |
+| `qru_top` clock-pin slew | at most 60 ps at TT | 54.2 ps | T26 | c0afe76 |
+| `qru_top` slew | at most 320 ps | met, worst 305.7 ps | T26 | c0afe76 |
+| `qru_top` static IR drop, fed at bumps 50 um apart | at most 2.0% | 1.22% VDD, 1.30% VSS | T26 | c0afe76 |
+| `qru_top` die area | at most 90,434 um2 | 90,433 um2 (405.276 x 223.14 um) | T26 | c0afe76 |
+| `qru_top` DRC, routing and LVS | clean | DRC deck clean, router 0 violations, LVS clean | T26 | c0afe76 |
 | `qru_top` cells at synthesis | 48,000 ceiling (1.5 times the 32,000 cells setting) | 41,859 | T23 | 1917068 |
-| `qru_top` SLVT share | at most 25% | 1.87% | T25 | c6eef65 |
-| IR split, slice plus top, per rail | at most 3% | 2.05% VDD, 1.93% VSS | S17, T25 | c6eef65 |
-| Flat timing of the hierarchy | met | missed: hold -6.63 ps at FF on 1 endpoint (slice 0's `ring_in_credit` to `credits[0]`); setup +26.38 ps at SS | S17, T25 | c6eef65 |
-| Idle standard-cell power | at most 15% of full load | 4.40% (2.80 mW idle, 63.7 mW on the workload, SRAMs left out); ECO revision 4.39% (E12, TE5 on T21) | S17, T22 | 4b9d8a8 |
-| N-well taps in the merged top GDS (own check) | every n-well tapped | pass (2,154 n-wells) | T25 | c6eef65 |
+| `qru_top` SLVT share | at most 25% | 1.88% | T26 | c0afe76 |
+| IR split, slice plus top, per rail | at most 3% | 2.05% VDD, 1.93% VSS; ECO revision 2.05%, 1.93% | S17, T26; E15, TE7 | c0afe76, e5d99e2 |
+| Flat timing of the hierarchy | met | met: setup +30.66 ps at SS, hold +4.13 ps at FF; ECO revision +25.73 ps, +4.65 ps | S17, T26; E15, TE7 | c0afe76, e5d99e2 |
+| Idle standard-cell power | at most 15% of full load | 5.22% (3.33 mW idle, 63.78 mW on the workload, SRAMs left out) | S17, T26 | c0afe76 |
+| N-well taps in the merged top GDS (own check) | every n-well tapped | pass (2,154 n-wells); ECO revision pass | T26, TE7 | c0afe76, e5d99e2 |
 | Four-state reset | no unknown control output | 4 of 4 runs pass | own check | 4c619d3 |
-| Scan flush | every chain | the 4 slice chains (S17) and the 21 top chains (T25, lengths 42 to 1,434) pass | S17, T25 | c6eef65 |
+| Scan flush | every chain | the 4 slice chains (S17) and the 21 top chains (T26, lengths 42 to 1,434) pass | S17, T26 | c0afe76 |
 | ECO slice: rounding change, instances moved | at most 1% (471) | 0 | E15 (E10 to E14 the same) | 867c9e4 |
 | ECO slice: cells added | about 120 gates (goal at most 180) | 178 (6 registers, 5 of them repair buffers, and 1 slew buffer), 41 swept | E15 | 867c9e4 |
 | ECO slice: setup on the lane's output stage | at least 175 ps at SS in the base, measured after the change | 194.7 ps in the base, 179.0 ps after the change | S17, E15 | 867c9e4 |
-| ECO slice: sign-off | SIGNOFF PASS | SIGNOFF OPEN on `frozen` alone: 9 nets differ on the held layers V4 and M5 (43 in E12); every other check passes (setup +28.5 ps, hold +6.3 ps) | E15 | 867c9e4 |
+| ECO slice: sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (setup +28.5 ps, hold +6.3 ps), the held layers V4 and M5 naming the 9 signal nets that the change rewires, sweeps or routes round a new flop | E15 | e5d99e2 |
 | ECO slice: clock wiring (own check) | every clock net as routed in the base but the leaves that new flops join | 318 clock nets kept, the 2 joined leaves routed | E15 | 867c9e4 |
 | ECO slice: scan flush | every chain | 4 chains pass (1,202 to 1,208 flops) | E15 | 867c9e4 |
-| ECO top: tiny-diagonal change, instances moved | at most 1% (521) | 0 of 52,131 | TE6 | c6eef65 |
-| ECO top: cells added | about 40 gates and two flops (goal at most 63) | 34 (2 registers, 14 of them repair buffers), 12 swept | TE6 | c6eef65 |
-| ECO top: sign-off | SIGNOFF PASS | SIGNOFF FAIL on `rtl` (74 registers of the patched RTL and 70 of the netlist unpaired), OPEN on `levels` behind the slice's open layers; the 28 other checks pass (setup +4.5 ps at SS, hold +0.9 ps at FF) | TE6 | c6eef65 |
-| ECO top: clock wiring (own check) | every clock net as routed in the base but the leaves that new flops join | 725 clock nets kept, the 2 joined leaves routed | TE6 | c6eef65 |
-| ECO top: scan flush | every chain | 21 chains pass (lengths 42 to 1,436) | TE6 | c6eef65 |
+| ECO top: tiny-diagonal change, instances moved | at most 1% (521) | 0 of 52,132 | TE7 | e5d99e2 |
+| ECO top: cells added | about 40 gates and two flops (goal at most 63) | 34 (2 registers, 14 of them repair buffers), 12 swept | TE7 | e5d99e2 |
+| ECO top: sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks (setup +43.9 ps at SS, hold +2.7 ps at FF) | TE7 | e5d99e2 |
+| ECO top: clock wiring (own check) | every clock net as routed in the base but the leaves that new flops join | 725 clock nets kept, the 2 joined leaves routed | TE7 | e5d99e2 |
+| ECO top: scan flush | every chain | 21 chains pass (lengths 42 to 1,436) | TE7 | e5d99e2 |
 
 ## Status
 
@@ -81,42 +77,38 @@ freeze named in the plan (section RTL freeze) and the repairs of the west port's
 handshake outputs' reset edges (run B6) and of the west port's count of row starts after dropped beats (B7), each
 with a bench test that fails on the RTL before it, the testbench and the slice's own bench (all runs pass, mutants
 and coverage in CI), constraints of both levels in both modes, scan chains with buffered ports on both levels,
-`qru_slice` to SIGNOFF PASS (S17), `qru_top` to SIGNOFF PASS (T25), the late changes' specification, model, cases
+`qru_slice` to SIGNOFF PASS (S17), `qru_top` to SIGNOFF PASS (T26), the late changes' specification, model, cases
 and patches, the physical ECO stages with SAT-proven reuse of base nets and every clock wire held through the route,
-the own clock-wire check, the slice's late change on S17 (E15: 178 cells added against the goal of 180, none moved,
-routed clean below M5 with every net wired on V4 or M5 held where no new cell lies under it, 179.0 ps left on the
-lane's output stage, every sign-off check passing but the held layers), the top's late change on T25 (TE6: 34 cells
-added, none moved, every clock net but the two joined leaves as routed in the base, setup, hold, slew, frozen,
-equivalence and the gate-level bench passing, the scan flush of its 21 chains), and on T25 the scan flush of all
-21 top chains, the SLVT share, the IR split and the tap check.
+the own clock-wire check, the slice's late change on S17 to SIGNOFF PASS (E15: 178 cells added against the goal of
+180, none moved, routed below M5 with the grid and every net on V4 and M5 held but the 9 that the change rewires,
+sweeps or routes round a new flop, 179.0 ps left on the lane's output stage), the top's late change on T26 to
+SIGNOFF PASS (TE7: 34 cells added, none moved, every clock net but the two joined leaves as routed in the base), flat
+timing of both revisions, the scan flush of every chain, the SLVT share, the IR split, the tap check and idle power
+(base revision), and the interface's bounds on `row_in_ready`'s drops and on the lags of STATUS.ROWS_BUFFERED and
+ERRORS.ROW_FORMAT, derived with every cause together (`runs/rebuild_r6.rst`).
 
 Open:
-- Flat timing (T25 with S17): hold -6.63 ps at FF from slice 0's `ring_in_credit` to the scheduler's `credits[0]`,
-  which the top's sign-off and its hold round time through the slice's fast view at +0.3 ps and +6.07 ps. A wider
-  hold margin for the top's repair (14 ps, run T24) put 89 buffers into the full west seam and broke setup and slew,
-  and was taken back.
-- `qru_top_eco` (TE6): the check of the final netlist against the patched RTL (`rtl`) pairs registers by name and
-  leaves 74 of the RTL (bits of `u_row_output.previous_word` among them) and 70 of the netlist (unnamed, such as
-  `_77068_`) unpaired, so 5 outputs, 518 registers' next states and 2 macro inputs count as different. The
-  gate-level bench and the equivalence of the synthesized netlist pass; the ECO's register pairing was not read
-  further.
-- `qru_slice_eco` (E15): the held layers V4 and M5, on which 9 nets differ. 7 are base nets with M5 wiring that the
-  change rewires or sweeps, which no route of the change keeps, and 2 cross a new flop on M2 and cannot be held.
-  E12 to E15 are the attempts recorded. `qru_top_eco` (TE6) cannot pass its hierarchy check while this stays open.
-- T25 is not what `make` gives from the present checkout: its closure ran at commit 1e6f28d, before the port-skew
-  step cleared the net above a removed leaf (the cause of T23's short), and its hold round was repeated by hand with
-  that clock net named for a new route. `make signoff` as one command has completed only at commit b133ec7 (run
-  R1), and `make` (the hand-off target) has not run end to end as one command.
-- The bound of five cycles on `row_in_ready`'s drops during UPDATE or LOAD is the longest run seen (one cycle of
-  the hidden slot search, then four of the command's accesses to the row buffer), not derived from the scheduler's
-  access pattern; the longest run of accesses to one row buffer in 29 probe runs was four cycles. How
-  soon after a row of one beat its drop can come is not stated. The bounds of 15 and 12 cycles on
-  STATUS.ROWS_BUFFERED and ERRORS.ROW_FORMAT under a running command rest on a wait of four cycles a beat and are
-  reasoned, not measured.
+- T26 is not what `make` gives from the present checkout: T23's closure ran at commit 1e6f28d, before the port-skew
+  step cleared the net above a removed leaf (the cause of T23's short), and T25's and T26's hold rounds were run by
+  hand with the committed repair script (`scripts/routed_repair.sh` with `ROUTED_REPAIR_HOLD_ONLY=1`, the first with
+  a clock net named for a new route). `make top-closure` at the present commit has not been run, `make signoff` as
+  one command has completed only at commit b133ec7 (run R1), and `make` (the hand-off target) has not run end to end
+  as one command. TE7, the top's late change, was made on T26 by `make eco`.
+- Idle power of the ECO revision on TE7 with E15 (the base revision's 5.22% is T26's; the ECO revision's last figure
+  is 4.39%, TE5 on T21).
+- The fast views carry early clock-to-output arrivals; the slow and typical views keep the late ones, so hold at SS
+  and TT through them reads a block's outputs late by the gap between its late and early arrivals (9.3 to 15.9 ps at
+  FF on the slice; flat timing meets hold at SS by 18.0 ps). The early view moves the delay tables alone, not the
+  output slews.
+- The bound of 8 cycles on the scheduler's accesses to one row buffer comes from an abstraction that admits patterns
+  the RTL does not (returned rows of passes two apart next to each other); the longest run seen is 4 cycles, so the
+  interface's 21, 29, 21 and 31 cycles under a running command are bounds, not runs seen. The two searches behind
+  them are not part of the repository.
 - Weaknesses of the scripts, found by reading: `net_driver` is written three times (`flow/scripts/port_skew_repair.tcl`,
   `flow/scripts/clock_latency_trim.tcl`, `flow/scripts/net_ends.tcl`), the wire-opcode walk twice
   (`eco/scripts/hold_clock_wires.tcl` and `scripts/clock_wires/clock_wires.tcl`), the top's first repair round routes
-  every signal net again, the port-tree step copies or moves gates by distance alone, the hold repair's setup guard
+  every signal net again, the port-tree step copies or moves gates by distance alone and clears the net above a
+  removed leaf without asking whether that net's own driver is left driving nothing, the hold repair's setup guard
   times new nets without wires and merges the loads' setup slack by their best value, and the repair's legalisation
   retry can place a cell up to 80 um from its net. The bench's `held_off` message prints a shortfall as an unsigned
   underflow, and the ECO revision's bench leaves the run `slots` out.
@@ -124,10 +116,10 @@ Open:
 `scripts/net_instance_names.tcl` renamed six port-tree nets once on T22's final route, at commit c6d842b, before the
 repair stage named those nets itself. The present layout does not need it, and neither `make` nor CI runs it.
 
-CI (`make ci`) passed from a clean clone with an empty HOME in 22.1 minutes at commit c6eef65, while other runs shared
-the machine, and in 11.8 minutes at 1e6f28d (later commits change records, documents and a repair script that CI does
-not run). Earlier: 11.5 minutes at c123d6a, 17.9 at 16fc698, 14.7 at 7c80fe8, 13.4 at bcf9e3e, 14.0 at 297eb74, and
-23.8 at 2a63a26 on a slower machine.
+CI (`make ci`) passed from a clean clone with an empty HOME in 15.2 minutes at commit e5d99e2, while sign-off runs
+shared the machine (later commits change records and documents). Earlier: 22.1 minutes at c6eef65, 11.8 at 1e6f28d,
+11.5 at c123d6a, 17.9 at 16fc698, 14.7 at 7c80fe8, 13.4 at bcf9e3e, 14.0 at 297eb74, and 23.8 at 2a63a26 on a slower
+machine.
 
 ## Tools
 

@@ -159,7 +159,8 @@ with setup +43.9 ps at SS, hold +36.7, +18.8 and +2.7 ps at SS, TT and FF, port 
 
 The project's checks on the ECO revision (TE7 with E15): flat timing passes (setup +25.73 ps at SS, hold +4.65 ps
 at FF on ``ring_in_credit`` to ``credits[0]``), the tap check passes on 2,154 n-wells, SLVT share 1.88% at the top and
-0.42% in the slice, and the IR split is 2.054% on VDD and 1.931% on VSS.
+0.42% in the slice, the IR split is 2.054% on VDD and 1.931% on VSS, and idle standard-cell power is 5.20% of full
+load (3.33 mW idle against 64.04 mW on the workload).
 
 With S17, E15, T26 and TE7 every level of both revisions gives SIGNOFF PASS.
 

@@ -54,7 +54,7 @@ flat timing of both revisions met (`runs/rebuild_r6.rst`). T26 is not what `make
 | `qru_top` SLVT share | at most 25% | 1.88% | T26 | c0afe76 |
 | IR split, slice plus top, per rail | at most 3% | 2.05% VDD, 1.93% VSS; ECO revision 2.05%, 1.93% | S17, T26; E15, TE7 | c0afe76, e5d99e2 |
 | Flat timing of the hierarchy | met | met: setup +30.66 ps at SS, hold +4.13 ps at FF; ECO revision +25.73 ps, +4.65 ps | S17, T26; E15, TE7 | c0afe76, e5d99e2 |
-| Idle standard-cell power | at most 15% of full load | 5.22% (3.33 mW idle, 63.78 mW on the workload, SRAMs left out) | S17, T26 | c0afe76 |
+| Idle standard-cell power | at most 15% of full load | 5.22% (3.33 mW idle, 63.78 mW on the workload, SRAMs left out); ECO revision 5.20% (3.33 mW, 64.04 mW) | S17, T26; E15, TE7 | c0afe76, e5d99e2 |
 | N-well taps in the merged top GDS (own check) | every n-well tapped | pass (2,154 n-wells); ECO revision pass | T26, TE7 | c0afe76, e5d99e2 |
 | Four-state reset | no unknown control output | 4 of 4 runs pass | own check | 4c619d3 |
 | Scan flush | every chain | the 4 slice chains (S17) and the 21 top chains (T26, lengths 42 to 1,434) pass | S17, T26 | c0afe76 |
@@ -84,7 +84,7 @@ the own clock-wire check, the slice's late change on S17 to SIGNOFF PASS (E15: 1
 sweeps or routes round a new flop, 179.0 ps left on the lane's output stage), the top's late change on T26 to
 SIGNOFF PASS (TE7: 34 cells added, none moved, every clock net but the two joined leaves as routed in the base), flat
 timing of both revisions, the scan flush of every chain, the SLVT share, the IR split, the tap check and idle power
-(base revision), and the interface's bounds on `row_in_ready`'s drops and on the lags of STATUS.ROWS_BUFFERED and
+of both revisions, and the interface's bounds on `row_in_ready`'s drops and on the lags of STATUS.ROWS_BUFFERED and
 ERRORS.ROW_FORMAT, derived with every cause together (`runs/rebuild_r6.rst`).
 
 Open:
@@ -94,8 +94,6 @@ Open:
   a clock net named for a new route). `make top-closure` at the present commit has not been run, `make signoff` as
   one command has completed only at commit b133ec7 (run R1), and `make` (the hand-off target) has not run end to end
   as one command. TE7, the top's late change, was made on T26 by `make eco`.
-- Idle power of the ECO revision on TE7 with E15 (the base revision's 5.22% is T26's; the ECO revision's last figure
-  is 4.39%, TE5 on T21).
 - The fast views carry early clock-to-output arrivals; the slow and typical views keep the late ones, so hold at SS
   and TT through them reads a block's outputs late by the gap between its late and early arrivals (9.3 to 15.9 ps at
   FF on the slice; flat timing meets hold at SS by 18.0 ps). The early view moves the delay tables alone, not the

@@ -757,6 +757,17 @@ E15 and TE1 to TE7, which are sign-off's.
      - 0
      - 6,588
      - `T26 and TE7 <rebuild_r6.rst>`_
+   * - T27
+     - top
+     - ``make top`` and ``make top-closure`` at b06abf1 in a clean clone (repair stage and hold round, 75 hold
+       buffers); SIGNOFF PASS (28 checks)
+     - +7.5
+     - 0
+     - +2.7
+     - 0
+     - 0
+     - 6,589
+     - `T26 and TE7 <rebuild_r6.rst>`_
 
 The bench runs B1 to B7 are recorded in `RTL against the bench <rtl_bench.rst>`_.
 

@@ -1,5 +1,5 @@
-Runs T26 and TE7: early fast views, the top's hold round, and the late changes signed off again
-==============================================================================================
+Runs T26, TE7 and T27: early fast views, the late changes signed off again, the top rebuilt by make
+===================================================================================================
 
 Flat timing of T25 with S17 missed hold at FF by 6.63 ps on one endpoint, slice 0's ``ring_in_credit`` to the
 scheduler's ``credits[0]``, while sign-off and the top's hold round timed the same path through the slice's fast view
@@ -246,7 +246,29 @@ With R = 8 the interface states 21 cycles for the drop, 29 and 21 for the two la
 one beat; with no command running, 5, 5, 5 and 7. The earlier figures (two and three cycles for the lags, one, three
 and five for the drops) each held for one cause alone.
 
+T27: the top rebuilt by make
+----------------------------
+
+To see whether ``make`` gives a top that signs off, a clean clone of commit b06abf1 with S17's slice results and
+sign-off report copied into its build folder ran ``make top`` (52 minutes on 12 threads; slack after the clock tree
++17.80 ps, as in T23; the detailed route ended with no violation) and ``make top-closure`` (89 minutes). The flow
+differs from T23's by three hold buffers, which its own hold repair put in against the slice's early fast view. The
+closure found the expected miss in its timing pass and ran the repair stage (two legalisations finished in the wide
+window), then found hold missed after it and ran the hold round, which put in 64 hold buffers in the functional mode
+and 11 in shift and sized 14 cells. Sign-off in the clone (``signoff run signoff/qru_top.toml -j 12 --record``, 27
+minutes)::
+
+    PASS  drc          3 of 3 items passed, 1004 s
+    SIGNOFF PASS qru_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+with setup +7.5 ps at SS (``row_out_ready`` to ``row_out_data[84]``), hold +16.5, +8.0 and +2.7 ps at SS, TT and
+FF, port registers' skew 35.2, 30.7 and 26.4 ps, clock-pin slew 54.8 ps at TT, slew 271.9 ps, static IR drop 1.22%
+and 1.30%, and 6,589.3 um2 of cells (``lock`` is not applicable in a clone outside the project's workspace). The
+layout picture is ``runs/img/qru_top_t27_routed.png``. T27 stands beside T26 as evidence that the committed flow
+rebuilds a signed-off top; the late change (TE7) was made on T26, and neither the late change on T27 nor the
+project's own checks on T27 were run.
+
 Not checked
 -----------
 
-- ``make top-closure`` at the present commit.
+- The late change and the project's own checks on T27, and ``make signoff`` or ``make`` as one command.

@@ -19,8 +19,9 @@ B6) and of the west port's count of row starts after dropped beats (B7). Every l
 PASS at the present RTL: `qru_slice` (S17), its late change (E15, signed off again with the nine signal nets that
 the change must rewire named in its held layers' exceptions), `qru_top` (T26, which is T25 with one more hold round
 after the fast timing views were given early clock-to-output arrivals) and the top's late change on T26 (TE7), with
-flat timing of both revisions met (`runs/rebuild_r6.rst`). T26 is not what `make` gives from the present checkout
-(Status, Open), and release 1.0 has not been made. `signoff/pending` is empty.
+flat timing of both revisions met (`runs/rebuild_r6.rst`). T26 is not what `make` gives from the present checkout,
+though `make` at the present flow rebuilt a top that signs off (T27; Status, Open), and release 1.0 has not been
+made. `signoff/pending` is empty.
 
 | Target | Bound | Measured | Run | Commit |
 |---|---|---|---|---|
@@ -91,9 +92,10 @@ Open:
 - T26 is not what `make` gives from the present checkout: T23's closure ran at commit 1e6f28d, before the port-skew
   step cleared the net above a removed leaf (the cause of T23's short), and T25's and T26's hold rounds were run by
   hand with the committed repair script (`scripts/routed_repair.sh` with `ROUTED_REPAIR_HOLD_ONLY=1`, the first with
-  a clock net named for a new route). `make top-closure` at the present commit has not been run, `make signoff` as
-  one command has completed only at commit b133ec7 (run R1), and `make` (the hand-off target) has not run end to end
-  as one command. TE7, the top's late change, was made on T26 by `make eco`.
+  a clock net named for a new route). `make top` and `make top-closure` at commit b06abf1, in a clean clone with the
+  slice's results copied in, built T27, which gives SIGNOFF PASS (setup +7.5 ps, hold +2.7 ps at FF); the late
+  change and the project's own checks were not run on T27, and TE7 stands on T26. `make signoff` as one command has
+  completed only at commit b133ec7 (run R1), and `make` (the hand-off target) has not run end to end as one command.
 - The fast views carry early clock-to-output arrivals; the slow and typical views keep the late ones, so hold at SS
   and TT through them reads a block's outputs late by the gap between its late and early arrivals (9.3 to 15.9 ps at
   FF on the slice; flat timing meets hold at SS by 18.0 ps). The early view moves the delay tables alone, not the

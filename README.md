@@ -99,7 +99,7 @@ Open:
 - The fast views carry early clock-to-output arrivals; the slow and typical views keep the late ones, so hold at SS
   and TT through them reads a block's outputs late by the gap between its late and early arrivals (9.3 to 15.9 ps at
   FF on the slice; flat timing meets hold at SS by 18.0 ps). The early view moves the delay tables alone, not the
-  output slews.
+  output slews, by the gap measured without a port load, across every load of the table.
 - The bound of 8 cycles on the scheduler's accesses to one row buffer comes from an abstraction that admits patterns
   the RTL does not (returned rows of passes two apart next to each other); the longest run seen is 4 cycles, so the
   interface's 21, 29, 21 and 31 cycles under a running command are bounds, not runs seen. The two searches behind

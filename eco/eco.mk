@@ -8,15 +8,15 @@ ECO_CHANGES := eco/qru_slice_rounding.patch eco/qru_top_tiny_diagonal.patch
 # configurations reads this copy, so it is made again whenever the content of its inputs differs from the copy's,
 # whatever their dates
 ECO_COPY_INPUTS := $(ECO_CHANGES) $(sort $(wildcard rtl/*.sv rtl/macros/*.sv)) tb/qru_tb.sv
-ECO_COPY_HASH := $(shell cat $(ECO_COPY_INPUTS) | sha256sum | cut -d' ' -f1)
 
 eco-src:
-	if [ "$$(cat $(ECO_COPY)/.patched 2>/dev/null)" != "$(ECO_COPY_HASH)" ]; then \
+	hash=$$(cat $(ECO_COPY_INPUTS) | sha256sum | cut -d' ' -f1) || exit 1; \
+	if [ "$$(cat $(ECO_COPY)/.patched 2>/dev/null)" != "$$hash" ]; then \
 	  rm -rf $(ECO_COPY) && mkdir -p $(ECO_COPY) && cp -r rtl tb $(ECO_COPY)/ || exit 1; \
 	  for change in $(ECO_CHANGES); do \
 	    patch -p1 --forward --no-backup-if-mismatch -d $(ECO_COPY) -i $(CURDIR)/$$change || exit 1; \
 	  done; \
-	  echo $(ECO_COPY_HASH) > $(ECO_COPY)/.patched; \
+	  echo $$hash > $(ECO_COPY)/.patched; \
 	fi
 
 # expected results of the ECO revision, in tests/cases/eco

@@ -94,6 +94,10 @@ def _rsqrt_seed_table():
 
 
 RSQRT_SEED = _rsqrt_seed_table()
+# entry k of the factor unit's table, the seed T(k) and the slope G(k) = T(k) - T(k + 1); (0, 0) where no entry is
+RSQRT_TABLE = tuple((RSQRT_SEED[k], RSQRT_SEED[k] - RSQRT_SEED[k + 1]) if k >= 16 else (0, 0) for k in range(64))
+# the factor unit's widths of Y0, t, v and Y, which the values of RSQRT_TABLE never exceed
+Y0_BITS, T_BITS, V_BITS, Y_BITS = 22, 25, 26, 22
 RECIP_SEED = tuple((1 << 37) // (k * 4096 + 2048) if k >= 64 else 0 for k in range(128))
 
 
@@ -107,32 +111,41 @@ def recip_seed(k):
 
 # factor unit
 
-def rsqrt(m):
+def normalize(a):
+    """m = a << h with h even and 2^38 <= m < 2^40, for 0 < a < 2^40."""
+    zeros = 40 - a.bit_length()
+    h = zeros - (zeros % 2)
+    return a << h, h
+
+
+def newton_product(m, table=RSQRT_TABLE):
+    """Y0 * v for 2^38 <= m < 2^40, of which Y keeps the bits above 2^25; another table (one with an entry changed)
+    keeps the factor unit's wrap-around."""
     k = m >> 34
     fraction = (m >> 24) & 0x3FF
-    seed = RSQRT_SEED[k]
-    step = seed - RSQRT_SEED[k + 1]
-    y0 = seed - ((step * fraction) >> 10)
+    seed, slope = table[k]
+    y0 = (seed - ((slope * fraction) >> 10)) % (1 << Y0_BITS)
     mh = m >> 16
-    t = (y0 * y0) >> 18
+    t = ((y0 * y0) >> 18) % (1 << T_BITS)
     u = (mh * t) >> 22
-    v = 3 * (1 << 24) - u
-    return (y0 * v) >> 25
+    v = (3 * (1 << 24) - u) % (1 << V_BITS)
+    return y0 * v
 
 
-def factor(r, x):
-    """C and S in Q1.18 and the new diagonal P in Q4.15, with the saturation flag."""
+def rsqrt(m, table=RSQRT_TABLE):
+    return (newton_product(m, table) >> 25) % (1 << Y_BITS)
+
+
+def factor(r, x, table=RSQRT_TABLE):
+    """C and S in Q1.18 and the new diagonal P in Q4.15, with the saturation flag; table is the seed table."""
     if x == 0:
         return ONE, 0, r, False
     if r == 0:
         p, overflow = saturate(abs(x))
         return 0, (ONE if x > 0 else -ONE), p, overflow
 
-    a = r * r + x * x
-    zeros = 40 - a.bit_length()
-    h = zeros - (zeros % 2)
-    m = a << h
-    y = rsqrt(m)
+    m, h = normalize(r * r + x * x)
+    y = rsqrt(m, table)
 
     q = 22 - h // 2
     c = min(max((r * y) >> q, -ONE), ONE)

@@ -61,6 +61,24 @@ def test_seed_tables():
     assert qru.recip_seed(127) == (1 << 37) // (127 * 4096 + 2048)
 
 
+def test_seed_table_widths():
+    """The table fits the factor unit's 22-bit seed and 16-bit slope fields, and at both ends of every (k, f) bucket
+    Y0, t, v and Y stay inside their widths, so rsqrt's wrap-around changes nothing with this table."""
+    for k in range(16, 64):
+        seed, slope = qru.RSQRT_TABLE[k]
+        assert 0 < seed < 1 << 22 and 0 < slope < 1 << 16, k
+        assert slope == qru.rsqrt_seed(k) - qru.rsqrt_seed(k + 1)
+        for fraction in range(1 << 10):
+            y0 = seed - ((slope * fraction) >> 10)
+            t = (y0 * y0) >> 18
+            assert 0 <= y0 < 1 << qru.Y0_BITS and t < 1 << qru.T_BITS, (k, fraction)
+            low = (k << 34) | (fraction << 24)
+            for m in (low, low | ((1 << 24) - 1)):
+                v = 3 * (1 << 24) - (((m >> 16) * t) >> 22)
+                assert 0 <= v < 1 << qru.V_BITS and (y0 * v) >> 25 < 1 << qru.Y_BITS, (k, fraction, m)
+    assert all(qru.RSQRT_TABLE[k] == (0, 0) for k in range(16))
+
+
 def test_factor_against_float():
     rng = random.Random(11)
     for r, x in operands(rng, 20000):

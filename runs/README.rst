@@ -769,6 +769,6 @@ E15 and TE1 to TE7, which are sign-off's.
      - 6,589
      - `T26 and TE7 <rebuild_r6.rst>`_
 
-The bench runs B1 to B7 are recorded in `RTL against the bench <rtl_bench.rst>`_.
+The bench runs B1 to B8 are recorded in `RTL against the bench <rtl_bench.rst>`_.
 
 ``signoff.csv`` is written by ``signoff run --record`` once a whole run has been made.

@@ -1,4 +1,4 @@
-RTL against the bench (runs B1 to B7)
+RTL against the bench (runs B1 to B8)
 =====================================
 
 These runs are ``signoff run signoff/qru_top.toml --only lock,design,bench`` and, from B3, ``mutants`` and
@@ -295,3 +295,73 @@ beats are taken than a ``held_off`` record expects, the bench's message prints t
 underflow (4294967290 beats), and ``WAIT_SENT`` has no time-out of its own, so the held-off sections check the row
 count with a STATUS read after a delay.
 
+B8: every bit of the seed table
+-------------------------------
+
+One changed bit in an item of the factor unit's seed table, the slope of item 56 (9,877 made 9,876), passed every
+run. Such a change moves Y0 by at most one LSB for some fractions, and the Newton step cancels most of that: over
+random m a one-LSB change of Y0 moves Y0 * v by about 2^20 (median), against the 2^25 that Y keeps, so Y changes
+for a few pairs in a hundred within the segment, and P, C or S for fewer. The runs' factor operations met segment 56
+too seldom to show it.
+
+The end of ``arith`` now holds a section made for the table (``seed_table`` in ``model/gen_cases.py``). For each of
+the 2,112 changes of one bit in one item (the 6-bit label, the 22-bit seed or the 16-bit slope of each of the 48
+items), the generator finds a factor operation whose spilled diagonal or right-hand side differs under the changed
+table, and asserts that the whole set tells every change apart; the model's ``factor`` takes the table as an
+argument and keeps the factor unit's widths of Y0, t, v and Y, so a changed table wraps as the RTL does, and a
+model self-check shows that the unchanged table never reaches those widths. Pairs are drawn near a step of Y and
+mostly at a normalizing shift of 2, where a change of Y shows most often in P. 86 operations cover every change; each
+round loads stored rows 120 to 127 with a diagonal and a right-hand side alone, folds into each one new row with a
+leading entry and a right-hand side alone, and spills the eight rows. Each slice takes the whole set, 43 rounds in
+all. The default item is not read: m >> 34 is 16 to 63 whenever the factor unit's third rule applies.
+
+The generator's check was seen to stop when the last operation was left out (``AssertionError: seed bit 0 of item
+63``), and the width self-check when Y0 was given 20 bits. Built on copies of the RTL with one change each, the bench
+gave::
+
+    slope of item 56, 9877 to 9876    arith fails, the 11 other runs pass (also on the ECO revision)
+    seed of item 16, bit 0            arith and random fail
+    slope of item 63, bit 0           arith fails
+    seed of item 45, bit 3            arith fails
+    label of item 30, bit 0           11 of the 12 runs fail
+
+    BENCH FAIL at 57085.980 ns, record 1771: row_out beat 538 (record 1763) is 7a000000000000000000000000078872,
+    expected 7a000000000000000000000000078873; column 122 is 78872, expected 78873;
+
+``signoff run CONFIG --only lock,design,bench,coverage,mutants`` of the four levels with the new section:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Figure
+     - ``qru_top``
+     - ``qru_slice``
+     - ``qru_top_eco``
+     - ``qru_slice_eco``
+   * - Bench items
+     - 16 of 16
+     - 14 of 14
+     - 16 of 16
+     - 15 of 15
+   * - Lines, branches
+     - 99.5%, 98.8%
+     - 99.2%, 98.3%
+     - 99.5%, 98.8%
+     - 99.2%, 98.3%
+   * - Mutants, control mutants
+     - 29 of 30, 20 of 20
+     - 30 of 30, 17 of 20
+     - 29 of 30, 20 of 20
+     - 29 of 30, 17 of 20
+   * - RTL simulation, all runs
+     - 3.66 s (2.92 s before)
+     - 3.06 s
+     - 2.53 s
+     - 2.72 s
+
+The survivor of both tops is mutant 17, bit 5 of slice 3's lane bypass, as in B5 to B7. The slice ECO's survivor is bit 11
+of ``diagonal_shifted`` stuck at 1 in the factor unit's overflow compare against 2^19 - 1, which the base slice's run
+proved equivalent (its mutant 23) and the ECO run left undecided; by reading it changes no output, since setting a bit
+below bit 19 neither lifts a value of at most 2^19 - 1 above it nor lowers one above it. The gate-level runs
+(``gatesim``) have not run with the new section: the netlists were not built again for it.

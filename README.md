@@ -21,7 +21,9 @@ the change must rewire named in its held layers' exceptions), `qru_top` (T26, wh
 after the fast timing views were given early clock-to-output arrivals) and the top's late change on T26 (TE7), with
 flat timing of both revisions met (`runs/rebuild_r6.rst`). T26 is not what `make` gives from the present checkout,
 though `make` at the present flow rebuilt a top that signs off (T27; Status, Open), and release 1.0 has not been
-made. `signoff/pending` is empty.
+made. `signoff/pending` is empty. The bench's `arith` run has since gained a section that tells every one-bit change
+of the factor unit's seed table (run B8, commit 603d48a): bench, coverage and mutants of all four levels pass with
+it, and the gate-level runs of the sign-off (`gatesim`) have not run with it.
 
 | Target | Bound | Measured | Run | Commit |
 |---|---|---|---|---|
@@ -85,8 +87,9 @@ the own clock-wire check, the slice's late change on S17 to SIGNOFF PASS (E15: 1
 sweeps or routes round a new flop, 179.0 ps left on the lane's output stage), the top's late change on T26 to
 SIGNOFF PASS (TE7: 34 cells added, none moved, every clock net but the two joined leaves as routed in the base), flat
 timing of both revisions, the scan flush of every chain, the SLVT share, the IR split, the tap check and idle power
-of both revisions, and the interface's bounds on `row_in_ready`'s drops and on the lags of STATUS.ROWS_BUFFERED and
-ERRORS.ROW_FORMAT, derived with every cause together (`runs/rebuild_r6.rst`).
+of both revisions, the interface's bounds on `row_in_ready`'s drops and on the lags of STATUS.ROWS_BUFFERED and
+ERRORS.ROW_FORMAT, derived with every cause together (`runs/rebuild_r6.rst`), and the bench section that tells each
+of the 2,112 one-bit changes of the seed table's labels, seeds and slopes at the ports (B8, `runs/rtl_bench.rst`).
 
 Open:
 - T26 is not what `make` gives from the present checkout: T23's closure ran at commit 1e6f28d, before the port-skew
@@ -96,6 +99,9 @@ Open:
   slice's results copied in, built T27, which gives SIGNOFF PASS (setup +7.5 ps, hold +2.7 ps at FF); the late
   change and the project's own checks were not run on T27, and TE7 stands on T26. `make signoff` as one command has
   completed only at commit b133ec7 (run R1), and `make` (the hand-off target) has not run end to end as one command.
+- The gate-level runs (sign-off `gatesim`, the bench on the synthesized and final netlists) have not run with the
+  seed-table section of `arith` (B8), since no netlist was built again for it; every sign-off run above comes
+  before it. The ECO slice's mutant run left one mutant undecided that the base slice's run proved equivalent.
 - The fast views carry early clock-to-output arrivals; the slow and typical views keep the late ones, so hold at SS
   and TT through them reads a block's outputs late by the gap between its late and early arrivals (9.3 to 15.9 ps at
   FF on the slice; flat timing meets hold at SS by 18.0 ps). The early view moves the delay tables alone, not the

@@ -94,7 +94,8 @@ def _rsqrt_seed_table():
 
 
 RSQRT_SEED = _rsqrt_seed_table()
-# entry k of the factor unit's table, the seed T(k) and the slope G(k) = T(k) - T(k + 1); (0, 0) where no entry is
+# item k of the factor unit's seed table, the seed T(k) and the slope G(k) = T(k) - T(k + 1); below 16 the
+# default item, (0, 0)
 RSQRT_TABLE = tuple((RSQRT_SEED[k], RSQRT_SEED[k] - RSQRT_SEED[k + 1]) if k >= 16 else (0, 0) for k in range(64))
 # the factor unit's widths of Y0, t, v and Y, which the values of RSQRT_TABLE never exceed
 Y0_BITS, T_BITS, V_BITS, Y_BITS = 22, 25, 26, 22

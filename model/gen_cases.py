@@ -384,8 +384,9 @@ def seed_table(case):
 
     # every slice takes the whole cover, in an order of its own, and no change is left that it does not tell
     covers = [rng.sample(cover, len(cover)) for _ in range(4)]
+    expected = {operation: seed_result(operation, RSQRT_TABLE, round_even) for operation in cover}
     for name, table, segments in changes:
-        assert any(seed_result(operation, table, round_even) != seed_result(operation, RSQRT_TABLE, round_even)
+        assert any(seed_result(operation, table, round_even) != expected[operation]
                    for operation in cover if seed_segment(*operation[:2]) in segments), name
 
     case.run(CLEAR)
@@ -397,7 +398,7 @@ def seed_table(case):
             case.send_row(row, [x] + [0] * (RHS - 1 - row) + [rhs_x])
         case.run(UPDATE)
         for row, operation in operations.items():
-            p, rhs, overflow = seed_result(operation, RSQRT_TABLE, round_even)
+            p, rhs, overflow = expected[operation]
             assert not overflow and (case.model.matrix[row][row], case.model.matrix[row][RHS]) == (p, rhs)
         case.check_errors(0)
         case.spill(SEED_ROWS[0], SEED_ROWS[-1])

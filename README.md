@@ -122,8 +122,8 @@ Open:
 `scripts/net_instance_names.tcl` renamed six port-tree nets once on T22's final route, at commit c6d842b, before the
 repair stage named those nets itself. The present layout does not need it, and neither `make` nor CI runs it.
 
-CI (`make ci`) passed from a clean clone with an empty HOME in 14.6 minutes at commit f4c2db8 (the later commit
-changes a comment and this paragraph). Earlier: 15.2 minutes at e5d99e2, 22.1 minutes at c6eef65, 11.8 at 1e6f28d,
+CI (`make ci`) passed from a clean clone with an empty HOME in 14.0 minutes at commit 1e0b8ea (the commit
+after it changes this paragraph alone). Earlier: 14.6 minutes at f4c2db8, 15.2 minutes at e5d99e2, 22.1 minutes at c6eef65, 11.8 at 1e6f28d,
 11.5 at c123d6a, 17.9 at 16fc698, 14.7 at 7c80fe8, 13.4 at bcf9e3e, 14.0 at 297eb74, and 23.8 at 2a63a26 on a slower
 machine.
 
